@@ -1,0 +1,220 @@
+Purlin-LBT block plan
+=====================
+
+Purlin-LBT is the listen-before-talk sensor of the 60 GHz NR-U radio unit. For
+each of six sub-bands we accumulate the 8x8 spatial covariance of the eight
+digital ports over a 4 µs observation window, project it onto 128 beams, and
+compare the beam energies, per sub-band and summed over the carrier, with
+per-beam thresholds. The decisions go to the beam scheduler, which asks for
+channel occupancy times (COTs) on beam pairs. The design is hardened on ASAP7
+with a 1.35 GHz core clock at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is specified in the interface
+document. This plan gives the levels, units, memories, clocks, floorplan and the
+budgets that the implementation rests on.
+
+Levels
+------
+
+There are two levels. ``lbt_subband`` is a hardened partition, placed six times
+as ``u_sb0`` to ``u_sb5``, one per sub-band. ``lbt_top`` holds the six
+partitions and its own logic in the regions around them.
+
+=============== =================== ======================================================
+level           unit                job
+=============== =================== ======================================================
+lbt_subband     sample register     registers the 128-bit vector at the west edge
+                covariance array    ``COV_LANES`` multiply-accumulate lanes, 64 accumulators of 28 bits
+                snapshot            block floating point into two buffers of 64 x 16-bit mantissas and an exponent
+                projection engine   8 lanes, 8 codebook words per beam, adder tree, energy register
+                codebook            four banks (fakeram_256x64 beside fakeram7_256x32), clock gate per bank
+                ring node           ring stage, decode, request buffer, handshake into the core domain
+lbt_top         sample pipeline     775 input registers in the west strip
+                slot controller     window timing, snapshot and scan control, hold, pause, skip counts
+                energy gather       six energies to one fixed-point scale, wideband sum
+                threshold compare   128 beams x 2 thresholds
+                COT bookkeeping     128 backoff counters, 8 COTs x 4 beam pairs, request link
+                result stream       FIFO and AXI4-Stream master
+                ring head           hop 0 node, the top's registers, reset synchronizers
+=============== =================== ======================================================
+
+The covariance lanes set the partition's size. The plan is 32 lanes, and 8 or
+16 are accepted; with fewer lanes the array takes every second or fourth
+vector.
+
+Arithmetic
+----------
+
+The numbers below follow from 8-bit signed I and Q samples.
+
+- A vector's term is the sum of two 8x8 products, at most 2 x 2^14 in
+  magnitude, so it fits 17 signed bits.
+- A window is at most 8,191 cycles, so at most 2,048 vectors. 2,048 x 2^15 is
+  2^26, so the 28-bit signed accumulators keep a bit of margin.
+- The exponent shifts a 28-bit value into a 16-bit mantissa, so it runs from 0
+  to 12.
+- A lane product is 16 x 12 bits, 28 bits signed. The sum of 64 products fits
+  34 bits signed (2^15 x 2^11 x 2^6 = 2^32).
+- The top shifts a mantissa by up to 12 bits (46 bits) and adds six of them
+  (49 bits).
+
+The default window of 5,400 cycles is 4 µs at 1.35 GHz, 1,350 vectors at one
+vector every four cycles.
+
+Codebook memory
+---------------
+
+The 1,024 x 96 codebook of each partition is four banks of 256 words x 96 bits.
+Each bank is a fakeram_256x64 holding bits 63:0 beside a fakeram7_256x32 holding
+bits 95:64. Word k of beam b sits at address a = 8b + k, in bank a[9:8] and
+macro word a[7:0]. That makes 8 macros in a partition and 48 in the design. The
+memory map document gives every bit.
+
+The alternative shape, four fakeram_256x128, wastes a quarter of each word and
+takes 33% more macro area, and its 84 µm height does not fit a band along the
+partition edge, so it is not used.
+
+The read is one registered cycle. The address register drives each bank through
+its own 2:1 address select (scan or write address), steered by a registered
+write grant. The bank number is registered a second time, so that the one-hot
+select lines up with the access it belongs to, and picks one of the four 96-bit
+outputs by an AND-OR into the read register right after the macro's access. A
+write goes in a cycle in which the scan does not read that bank. Each bank's
+clock passes a clock gate that opens only for a read or write of that bank,
+because the macro's Liberty charges clock energy on every edge.
+
+Read cycle at the slow corner (740.7 ps):
+
+========================================== ==========
+item                                       ps
+========================================== ==========
+macro access, 218 ps with 10% derate       240
+read wire from the farthest bank           45
+4:1 AND-OR select                          40
+read register setup (scan flop)            37
+setup uncertainty                          22
+OCV on data and clock paths                20
+total                                      404
+left for the macro clock arriving late     336
+========================================== ==========
+
+The macro inputs need 50 ps of hold, so the clock tree brings the macro clocks
+in level with the registers or slightly early, rather than late.
+
+Clocks and modes
+----------------
+
+========== ========= ============ ========================== =====================
+clock      period    uncertainty  source                     logic
+========== ========= ============ ========================== =====================
+core_clk   740.7 ps  22 ps, 8 ps  core_clk port              all but the ring stages
+ring_clk   5.0 ns    150 ps, 8 ps ring_clk port, asynchronous ring stages and decode
+========== ========= ============ ========================== =====================
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are 1 and the tester drives both clock ports at 100 MHz under
+the same names. Timing uses the SS, TT and FF corners with 5% on-chip variation
+on cells and nets, and 10% on the SRAMs, whose only view is typical.
+
+Every flip-flop is a scan flop with a synchronous reset where it needs one,
+because ASAP7's scan flops have no asynchronous reset. Clock gates are ICG cells
+behind a wrapper with their test enable on ``scan_en``. The accumulators are
+gated outside the window and on skipped vectors, each snapshot buffer on its
+conversion, the projection engine outside a scan, each codebook bank on its
+access, and the threshold and configuration registers on writes.
+
+The two domains meet only in the ring nodes. Each node passes one request at a
+time into the core domain by a toggle handshake through two-flop synchronizers,
+and the reset states cross the same way. The reset rules are in the interface
+document.
+
+Scan chains stay in one clock domain. A partition has seven chains on
+``core_clk`` and one on ``ring_clk``; the top has fifteen and one of its own,
+and passes the partitions' chains to its pins, 64 in all.
+
+Floorplan
+---------
+
+The first estimate below is redone from each synthesis, and the outline is
+fixed at RTL freeze.
+
+Partition size. At 45,000 cells of about 0.155 µm² each (scan flops included)
+the cells take about 6,980 µm². The eight macros take 4 x (702.2 + 351.1) =
+4,213 µm². At 63% utilization the core needs (6,980 + 4,213) / 0.63 = 17,770 µm²,
+for example 140 x 127 µm.
+
+Die. Across the die there are a 10 µm west strip, three partitions, two 12 µm
+channels and the east column, which must be at least 15% of the width for the
+keep-out. Three partitions and two channels take 444 µm, so the width W must
+satisfy W - 454 >= 0.15 W, that is W >= 534 µm. With W = 552 µm the east column
+is 98 µm and the height W/2 = 276 µm holds two rows of partitions (254 µm), the
+12 µm channel between them and 5 µm at each edge. The die is then about 552 x
+276 µm (152,000 µm²). The north-east keep-out of 15% by 30% (83 x 83 µm) lies
+inside the east column, so no partition moves. It holds no cells or macros and
+no M1 to M5 wiring. Top-level signals on M6 and M7, and the M8/M9 supply mesh,
+may cross it.
+
+::
+
+  +-------+-----------+--+-----------+--+-----------+--+-------------+
+  |       |  u_sb0    |ch|  u_sb1    |ch|  u_sb2    |  |  keep-out   |
+  | west  | SRAM band along the north edge of each    |  |             |
+  | strip |           |  |           |  |           |  +-------------+
+  | sample+-----------+--+-----------+--+-----------+  |  top logic  |
+  | regs, |               channel, 12 um              |  | gather,     |
+  | slot  +-----------+--+-----------+--+-----------+  | compare,    |
+  | ctrl  |  u_sb3    |ch|  u_sb4    |ch|  u_sb5    |  | COT, stream |
+  +-------+-----------+--+-----------+--+-----------+--+-------------+
+   west: channelizer      south: ring, scan, clocks     east: scheduler
+
+Inside a partition, the eight macros stand in one band flush with the north
+edge, so that no short rows are left. Their pins are on their left edges (M4),
+so a bank's two macros face each other across one pin channel, the 256x64
+mirrored. Banks 1 and 2 stand in the middle, with the read register and bank
+select below the middle of the band. The projection lanes sit under the read
+register, each with its slice of the snapshot. The covariance array takes the
+west half next to the sample pins. Partition pins: samples and control on the
+west edge, energies on the east edge, ring, clocks, resets and scan on the
+south edge. A partition routes on M1 to M5, and its supply pins are its M5
+straps.
+
+At the top, the sample registers stand in the west strip next to their pins,
+the north row's sub-bands in the north half. Nets between partitions run on M6
+and M7 above them, registered at both ends, with repeaters only in channels and
+the top's own regions. The longest, the sample bus to ``u_sb2`` and ``u_sb5``,
+is about 320 µm. Pins: 775 on the west edge, about 170 on the lower 70% of the
+east edge, and the ring, clocks, resets and scan on the south edge.
+
+Power
+-----
+
+A partition has M1 and M2 rails and M5 straps, which are also its supply pins
+and cross the macros' M4 supply pins. The top has the rails and M5 straps in its
+own regions and an M8/M9 mesh, joined to the partitions' M5 pins by via stacks
+through M6 and M7. Each rail is fed from its own 40 µm bump grid in both
+directions, the two grids offset by half a pitch, over the pad's area on the M9
+straps. The 3% static drop is shared as 0.5% inside a partition and 2.5% at the
+top, since the drops add. Each SRAM is taken at 2.5 mW at full read rate on top
+of the clock power that its Liberty gives, which is why the idle banks' clocks
+are gated.
+
+Decision latency
+----------------
+
+From the last vector of a window at the top's pins to the transfer of the last
+beat of beam 127's packet, without back-pressure:
+
+=================================================================== ===========
+step                                                                cycles
+=================================================================== ===========
+top input register, partition sample register                       2
+operand select, multiply, accumulate (16 with 8 lanes)              8 (20)
+block floating-point conversion into the snapshot                   12
+scan of 128 beams x 8 words                                         1,024
+last beam's read, multiply, lane sum, adder tree, output register   8
+to the top, alignment, wideband sum, compare                        6
+result FIFO, output register, three beats of beam 127's packet      5
+total, against the limit of 1,150                                   1,065 (1,077)
+=================================================================== ===========
+
+The testbench measures it on every run without back-pressure.

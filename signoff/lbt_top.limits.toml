@@ -1,0 +1,67 @@
+# Purlin-LBT top level: the specification's limits.
+
+kind = "block"
+kit = "asap7"
+
+# Planned size: 30,000 top-level cells; the ceiling is twice that.
+cells = 60000
+
+[limits]
+# 3% static drop per rail, shared out: 2.5% at the top, 0.5% in each partition.
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Functional mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+# Scan shift mode: both clock ports at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
+# Channelizer inputs and slot strobe
+[[timing.port]]
+name = ["chz_*"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+
+# Beam scheduler: result stream and COT request link
+[[timing.port]]
+name = ["res_*", "cot_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Register ring, on ring_clk
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Decision latency without contention, from the last vector of a window
+# to the last beam decision out
+[[goal]]
+figure = "bench_max_decision_latency_cycles"
+max = 1150
