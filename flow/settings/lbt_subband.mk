@@ -1,0 +1,2 @@
+# Sub-band partition: sources for synthesis
+RTL_DIRS := rtl/common rtl/partition
