@@ -34,14 +34,14 @@ Banks and macro instances
 The instance paths below are inside ``lbt_subband``. At the top they are
 prefixed by the partition instance, ``u_sb0`` to ``u_sb5``.
 
-==== ========= =============== ============================ ============================
-bank beams     addresses       bits 63:0 (fakeram_256x64)   bits 95:64 (fakeram7_256x32)
-==== ========= =============== ============================ ============================
-0    0 to 31   0x000 to 0x0FF  ``u_codebook/u_bank0_lo``    ``u_codebook/u_bank0_hi``
-1    32 to 63  0x100 to 0x1FF  ``u_codebook/u_bank1_lo``    ``u_codebook/u_bank1_hi``
-2    64 to 95  0x200 to 0x2FF  ``u_codebook/u_bank2_lo``    ``u_codebook/u_bank2_hi``
-3    96 to 127 0x300 to 0x3FF  ``u_codebook/u_bank3_lo``    ``u_codebook/u_bank3_hi``
-==== ========= =============== ============================ ============================
+==== ========= ============== ============================================= ==============================================
+bank beams     addresses      bits 63:0 (fakeram_256x64)                    bits 95:64 (fakeram7_256x32)
+==== ========= ============== ============================================= ==============================================
+0    0 to 31   0x000 to 0x0FF ``u_codebook.g_bank[0].u_bank.u_low.u_macro`` ``u_codebook.g_bank[0].u_bank.u_high.u_macro``
+1    32 to 63  0x100 to 0x1FF ``u_codebook.g_bank[1].u_bank.u_low.u_macro`` ``u_codebook.g_bank[1].u_bank.u_high.u_macro``
+2    64 to 95  0x200 to 0x2FF ``u_codebook.g_bank[2].u_bank.u_low.u_macro`` ``u_codebook.g_bank[2].u_bank.u_high.u_macro``
+3    96 to 127 0x300 to 0x3FF ``u_codebook.g_bank[3].u_bank.u_low.u_macro`` ``u_codebook.g_bank[3].u_bank.u_high.u_macro``
+==== ========= ============== ============================================= ==============================================
 
 Within a bank, beam b takes macro words 8 (b mod 32) to 8 (b mod 32) + 7 in
 both macros. For bank 1, for example, beam 32 is in macro words 0 to 7, beam 33
@@ -101,12 +101,12 @@ Suppose the word holds the weights 1, -1, 2047, -2048, 5, -6, 0 and 291 in lanes
 0 to 7. The 96-bit word is then 0x123000FFA0058007FFFFF001, and the two macros
 hold the following.
 
-=================================== ========== ===================
-instance                            macro word contents
-=================================== ========== ===================
-``u_sb3/u_codebook/u_bank1_lo``     66         0xA0058007FFFFF001
-``u_sb3/u_codebook/u_bank1_hi``     66         0x123000FF
-=================================== ========== ===================
+==================================================== ========== ==================
+instance                                             macro word contents
+==================================================== ========== ==================
+``u_sb3.u_codebook.g_bank[1].u_bank.u_low.u_macro``  66         0xA0058007FFFFF001
+``u_sb3.u_codebook.g_bank[1].u_bank.u_high.u_macro`` 66         0x123000FF
+==================================================== ========== ==================
 
 Lane 5 carries term 21 (Re R23) with weight -6, which is 0xFFA in 12 bits. Its
 low four bits (0xA) are bits 63:60 of the ``fakeram_256x64`` word and its upper

@@ -104,12 +104,12 @@ in level with the registers or slightly early, rather than late.
 Clocks and modes
 ----------------
 
-========== ========= ============ ========================== =====================
-clock      period    uncertainty  source                     logic
-========== ========= ============ ========================== =====================
-core_clk   740.7 ps  22 ps, 8 ps  core_clk port              all but the ring stages
-ring_clk   5.0 ns    150 ps, 8 ps ring_clk port, asynchronous ring stages and decode
-========== ========= ============ ========================== =====================
+========== ========= ============= =============================== =======================
+clock      period    uncertainty   source                          logic
+========== ========= ============= =============================== =======================
+core_clk   740.7 ps  22 ps, 8 ps   core_clk port                   all but the ring stages
+ring_clk   5.0 ns    150 ps, 8 ps  ring_clk port, asynchronous     ring stages and decode
+========== ========= ============= =============================== =======================
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1 and the tester drives both clock ports at 100 MHz under

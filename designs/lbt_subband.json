@@ -1,0 +1,106 @@
+{
+  "top": "lbt_subband",
+  "files": [
+    "rtl/common/lbt_clock_gate.sv",
+    "rtl/common/lbt_core_reset.sv",
+    "rtl/common/lbt_reset_sync.sv",
+    "rtl/common/lbt_ring_address_map.sv",
+    "rtl/common/lbt_ring_core_side.sv",
+    "rtl/common/lbt_ring_node.sv",
+    "rtl/common/lbt_sync2.sv",
+    "rtl/partition/lbt_cb_bank.sv",
+    "rtl/partition/lbt_codebook.sv",
+    "rtl/partition/lbt_cov_array.sv",
+    "rtl/partition/lbt_cov_lane.sv",
+    "rtl/partition/lbt_proj_lane.sv",
+    "rtl/partition/lbt_projection.sv",
+    "rtl/partition/lbt_sb_regs.sv",
+    "rtl/partition/lbt_snapshot.sv",
+    "rtl/partition/lbt_sram_256x32.sv",
+    "rtl/partition/lbt_sram_256x64.sv",
+    "rtl/partition/lbt_subband.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "spec": "doc/interface.rst",
+  "model": "model/lbt_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lbt_tb",
+    "files": [
+      "rtl/top/lbt_cot.sv",
+      "rtl/top/lbt_energy_gather.sv",
+      "rtl/top/lbt_result_fifo.sv",
+      "rtl/top/lbt_result_stream.sv",
+      "rtl/top/lbt_sample_pipe.sv",
+      "rtl/top/lbt_skip_queue.sv",
+      "rtl/top/lbt_slot_ctrl.sv",
+      "rtl/top/lbt_threshold.sv",
+      "rtl/top/lbt_top.sv",
+      "rtl/top/lbt_top_regs.sv",
+      "tb/lbt_tb_pkg.sv",
+      "tb/lbt_ring_host.sv",
+      "tb/lbt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_sb0",
+    "plusargs": [
+      "+test=acceptance",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=cbwrite",
+      "+test=rewrite",
+      "+test=cot",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
+  "flow": {
+    "config": "flow/settings/lbt_subband.tcl",
+    "sdc": [
+      "constraints/lbt_subband.sdc"
+    ]
+  }
+}
