@@ -71,13 +71,14 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Scan chains: bit 8k+7 of each group of eight on ring_clk, the others on core_clk
+# Scan chains: bits 8k to 8k+7 are u_sbk's, with 8k+7 on ring_clk; bits 48 to 62 are the
+# top's own on core_clk and bit 63 its ring_clk chain
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
 for {set bit 0} {$bit < 64} {incr bit} {
-    if {$bit % 8 == 7} {
+    if {($bit < 48 && $bit % 8 == 7) || $bit == 63} {
         lappend ring_scan_in "scan_in\[$bit\]"
         lappend ring_scan_out "scan_out\[$bit\]"
     } else {
@@ -85,22 +86,31 @@ for {set bit 0} {$bit < 64} {incr bit} {
         lappend core_scan_out "scan_out\[$bit\]"
     }
 }
-set scan_budget [expr {$shift ? 4000 : 300}]
-set ring_scan_budget [expr {$shift ? 4000 : 2500}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports $ring_scan_in]
-set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
-set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports $ring_scan_out]
-set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
-
-# Scan enable and test mode, constant in both modes and timed only in layout, where they are
-# free. Their paths into the ring domain then fall under the core to ring bound below.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 300 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+
+if {$mode eq "flow"} {
+    # Layout mode: the scan ports, scan_en and test_mode only move during a 100 MHz test, so
+    # they are bounded by the shift budget rather than the functional period. This keeps their
+    # buffer trees built without letting 15,000 scan-enable loads swamp setup repair.
+    set_max_delay 4000 -from [concat [get_ports $core_scan_in] [get_ports $ring_scan_in] $test_inputs]
+    # Layout mode: scan outputs likewise, against the shift budget.
+    set_max_delay 4000 -to [concat [get_ports $core_scan_out] [get_ports $ring_scan_out]]
+} else {
+    set scan_budget [expr {$shift ? 4000 : 300}]
+    set ring_scan_budget [expr {$shift ? 4000 : 2500}]
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
+    set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+    set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
+    set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+    set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports $ring_scan_in]
+    set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+    set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports $ring_scan_out]
+    set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
+
+    # Scan enable and test mode: constant under case analysis in both sign-off modes
+    set_input_delay {*}$core_outside -max 300 $test_inputs
+    set_input_delay {*}$core_outside -min 0 $test_inputs
+}
 
 # Resets, asynchronous at the pins
 # core_rst_n reaches only the first stage of its two-flop synchronizer. One core period bounds

@@ -26,28 +26,35 @@ name = "shift"
 sdc = ["constraints/lbt_subband.sdc"]
 
 # Port budgets. The top launches every partition input from a register and captures every
-# output in one, and keeps 300 ps of each core period for its own wire between them.
+# output in one, and keeps 300 ps of each core period for its own wire between them. The
+# ring ports, ring_rst_n and the ring_clk scan chain (bit 7) have the ring's 2.5 ns.
 [[timing.port]]
-name = ["smp_*", "ctl_*", "eng_*", "core_rst_n", "scan_en", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
+name = ["core_clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n", "scan_in[7]", "scan_out[7]"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
 
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan shift budgets, the specification's own for the test interface
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -34,12 +34,47 @@ sdc = ["constraints/lbt_top.sdc"]
 name = "shift"
 sdc = ["constraints/lbt_top.sdc"]
 
-# Drivers and loads of the ports, which the specification leaves to the implementation
+# Drivers and loads of every port, which the specification leaves to the implementation
 [[timing.port]]
-name = ["chz_*", "res_*", "cot_*", "ring_in_*", "ring_out_*"]
-modes = ["func"]
+name = ["core_clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
+load_ff = 8.0
+
+# Scan chains in functional mode: the partitions' ring_clk chains and the top's own one are on
+# ring_clk and get the ring budget, the others the core budget
+[[timing.port]]
+name = ["scan_in[7]", "scan_in[15]", "scan_in[23]", "scan_in[31]", "scan_in[39]", "scan_in[47]", "scan_in[63]", "scan_out[7]", "scan_out[15]", "scan_out[23]", "scan_out[31]", "scan_out[39]", "scan_out[47]", "scan_out[63]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Functional ports in scan shift mode keep their functional budgets
+[[timing.port]]
+name = ["chz_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["res_*", "cot_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # Scan shift budgets, the specification's own for the test interface
 [[timing.port]]
@@ -47,8 +82,6 @@ name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
 
 # Asynchronous resets at the pins
 [[crossing]]

@@ -1,0 +1,90 @@
+# Top level settings, by stage
+
+# Synthesis
+set design_top lbt_top
+set rtl_dirs {rtl/common rtl/top}
+set vt_flavours {LVT SLVT}
+set icg_cell ICGx1_ASAP7_75t_R
+set slvt_share_max 0.25
+set dont_use_cells {*x1p*_ASAP7* DFFHQx4_* DFFLQx4_* ASYNC_DFF* DFFASRHQN*}
+set synth_dont_use {SDF* ICG*}
+
+# Partition views
+# The partition is a hardened block. Its LEF and slow-corner Liberty are read with the SRAMs'
+# views, so synthesis keeps the six instances and layout sees their outlines and pins.
+set partition_cell lbt_subband
+set partition_instances {u_sb0 u_sb1 u_sb2 u_sb3 u_sb4 u_sb5}
+set partition_abstract build/lbt_subband/abstract
+if {[info exists ::env(PARTITION_ABSTRACT)]} {
+    set partition_abstract $::env(PARTITION_ABSTRACT)
+}
+set partition_lef $partition_abstract/$partition_cell.lef
+set partition_lib $partition_abstract/${partition_cell}_SS.lib
+if {$partition_lef ni $kit(macro_lefs)} {
+    lappend kit(macro_lefs) $partition_lef
+    lappend kit(macro_libs) $partition_lib
+}
+
+# Floorplan
+set west_strip 10.0
+set partition_channel 12.0
+set edge_margin 5.0
+set east_share_min 0.15
+set keepout_share {0.15 0.30}
+set core_margin 1.08
+set partition_halo 1.08
+# Partition origins on the M4 and M5 pitch
+set partition_grid 0.048
+# Rows are kept down to 4 um, so that the channels between partitions hold repeaters; each
+# piece gets a tap at both ends.
+set row_min_width 4.0
+# An edge margin keeps its rows only if they are deep enough for the M8 straps of both supplies.
+set row_band_min 6.48
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M1-M7
+set clock_layers M4-M7
+set keepout_blocked_layers {M1 M2 M3 M4 M5}
+
+# Pins, by edge; a span is a share of the edge from its south or west end
+set pin_groups(west) {chz_*}
+set pin_layers(west) {M4 M6}
+set pin_groups(east) {res_* cot_*}
+set pin_layers(east) {M4 M6}
+set pin_span(east) {0.0 0.70}
+set pin_groups(south) {ring_* core_clk ring_clk core_rst_n ring_rst_n scan_* test_mode}
+set pin_layers(south) {M5 M7}
+set pin_span(south) {0.30 0.70}
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+# With an M8 strap of each supply every 5.4 um, any band of rows deeper than 6.2 um (a channel
+# holds 9.8 um) is crossed by both. The M9 straps of each supply stand on its bumps, at the
+# bump pitch.
+set mesh_width(M8) 0.8
+set mesh_pitch(M8) 5.4
+set mesh_width(M9) 1.6
+set mesh_pitch(M9) 40.0
+set mesh_offset 10.0
+# Via cut pitches of the stacks to M8 and of the M8 to M9 vias
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+# Bump pads on the M9 straps, and the slow corner's supply
+set bump_size 16.0
+set supply_volts 0.63
+
+# Scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_chains {core_clk {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} ring_clk {63}}
+set scan_band 1.08
+
+# Placement
+set west_strip_members u_sample_pipe.*
+set place_density 0.60
+set sdc_mode flow
