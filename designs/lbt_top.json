@@ -46,6 +46,7 @@
   "spec": "doc/interface.rst",
   "model": "model/lbt_model.py",
   "macros": [
+    "lbt_subband",
     "fakeram_256x64",
     "fakeram7_256x32"
   ],
