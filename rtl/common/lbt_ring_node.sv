@@ -182,9 +182,10 @@ module lbt_ring_node #(
   // The held request is cleared only when the core half is known to ignore the
   // handshake: the core reset is seen applied, or the ring reset has run four cycles.
   // No completion is taken while a reset is seen, because the acknowledge toggle may
-  // then be returning to 0 on its own.
+  // then be returning to 0 on its own. A completion also waits while a read hit is
+  // being delivered, so the result register keeps the word for the data cycle.
   assign clear     = core_reset_seen[1] || ring_reset_age[3];
-  assign last_word = held_op == OP_READ || word_index == (held_op == OP_CODEBOOK ? 2'd2 : 2'd0);
+  assign last_word = word_index == (held_op == OP_CODEBOOK ? 2'd2 : 2'd0);
   assign take      = state == WAIT && acknowledge_seen == request_toggle
                      && !blocked && !replace_pending && !accept_read;
 
@@ -222,12 +223,8 @@ module lbt_ring_node #(
 
         // One ring cycle between the last held field and the toggle
         LAUNCH: begin
-          if (ring_rst || ring_resetting) begin
-            state <= IDLE;
-          end else if (!core_in_reset) begin
-            request_toggle <= ~request_toggle;
-            state          <= WAIT;
-          end
+          request_toggle <= ~request_toggle;
+          state          <= WAIT;
         end
 
         WAIT: begin
