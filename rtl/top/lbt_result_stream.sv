@@ -100,9 +100,13 @@ module lbt_result_stream #(
     if (rst) begin
       beat <= '0;
       tvalid_q <= 1'b0;
+      res_tlast <= 1'b0;
+      res_tuser <= '0;
     end else begin
       if (load) begin
         beat <= last_beat ? 2'd0 : beat + 1'b1;
+        res_tlast <= last_beat;
+        res_tuser <= head_kind;
       end
       if (load) begin
         tvalid_q <= 1'b1;
@@ -115,8 +119,6 @@ module lbt_result_stream #(
   always_ff @(posedge clk) begin
     if (load) begin
       tdata_q <= next_data;
-      res_tlast <= last_beat;
-      res_tuser <= head_kind;
     end
   end
 
