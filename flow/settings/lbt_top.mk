@@ -1,0 +1,2 @@
+# Top level RTL folders
+RTL_DIRS := rtl/common rtl/top
