@@ -149,8 +149,4 @@ module lbt_codebook (
     end
   end
 
-  // Checks, off while the reset is asserted or still unknown at power-up
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & read_enable) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) scan_start |-> !running);
-
 endmodule

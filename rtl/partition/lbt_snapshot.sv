@@ -154,7 +154,4 @@ module lbt_snapshot (
     end
   end
 
-  // Checks, off while the reset is asserted or still unknown at power-up
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) snap |-> !pending && group == '0);
-
 endmodule

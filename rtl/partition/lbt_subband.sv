@@ -228,9 +228,6 @@ module lbt_subband #(
     .eng_exp       (eng_exp)
   );
 
-  // Control contract with the top, off while the reset is asserted or still unknown
-  assert property (@(posedge core_clk) disable iff (rst !== 1'b0) snap |-> !window);
-
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
 

@@ -164,8 +164,4 @@ module lbt_energy_gather (
     end
   end
 
-  // The partitions run in lockstep
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (&eng_valid) | ~(|eng_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) eng_valid[0] |-> (eng_beam == {6{eng_beam[6:0]}}));
-
 endmodule

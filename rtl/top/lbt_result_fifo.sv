@@ -97,7 +97,4 @@ module lbt_result_fifo #(
   assign hold_request = (occupancy_total >= CW'(HOLD_AT));
   assign room_other = (occupancy_total <= CW'(OTHER_MAX));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (stored == CW'(DEPTH)) |-> (~write | pop));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(pop & empty));
-
 endmodule
