@@ -4,6 +4,8 @@ LEVEL ?= lbt_subband
 BUILD := build/$(LEVEL)
 PYTHON ?= python3
 KIT := build/kit/kit.tcl
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v .sdc $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
 
 include tools/tools.mk
 include flow/settings/$(LEVEL).mk
@@ -18,13 +20,16 @@ STAMP = $(PYTHON) flow/setup/stamp.py
 TIMED = /usr/bin/time -a -o $(BUILD)/logs/times.txt -f "$(1) %e s %M kB"
 
 .DELETE_ON_ERROR:
-.PHONY: help setup synth floorplan scan pdn place picture abstract check early clean FORCE
+.PHONY: help setup synth floorplan scan pdn place cts grt route final gds picture abstract handoff check early clean FORCE
 
 help:
 	@echo "make setup                     technology kit under build/kit"
 	@echo "make synth|floorplan|scan|pdn|place [LEVEL=$(LEVEL)]"
-	@echo "make picture                   layout picture of the placed level"
-	@echo "make abstract                  LEF and timing views of the placed level"
+	@echo "make cts|grt|route|final       clock tree, global route, detailed route, fill and checks"
+	@echo "make gds                       GDS of the final layout"
+	@echo "make picture                   layout pictures of the placed and the routed level"
+	@echo "make abstract                  LEF and timing views of the routed level"
+	@echo "make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC under $(BUILD)/handoff"
 	@echo "make check                     floorplan and scan targets on the placed DEF"
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
 
@@ -34,8 +39,14 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
-picture: $(BUILD)/reports/5_place.png
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
+picture: $(BUILD)/reports/5_place.png $(BUILD)/reports/9_final.png
 abstract: $(foreach corner,SS TT FF,$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
+handoff: $(HANDOFF_VIEWS)
 
 # Technology kit
 KIT_SOURCES := $(foreach name,fakeram_256x64 fakeram7_256x32,\
@@ -59,6 +70,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@grep "^synth:" $(BUILD)/logs/1_synth.log
 
 # Layout stages: checkpoint, input, script, further inputs
+REPAIR_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/timing_report.tcl $(wildcard tools/hooks/*.tcl)
 define stage
 $(BUILD)/$(1).stamp: FORCE | $(2)
 	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/$(3).tcl $$(SESSION) $$(SETTINGS) $$(SDC) $$(KIT) $(2) $(4)
@@ -73,8 +85,27 @@ $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan))
 $(eval $(call stage,3_scan,$(BUILD)/2_floorplan.odb,scan_swap))
 $(eval $(call stage,4_pdn,$(BUILD)/3_scan.odb,power_grid))
 $(eval $(call stage,5_place,$(BUILD)/4_pdn.odb,place,flow/scripts/scan_stitch.tcl))
+$(eval $(call stage,6_cts,$(BUILD)/5_place.odb,clock_tree,$(REPAIR_SCRIPTS)))
+$(eval $(call stage,7_grt,$(BUILD)/6_cts.odb,global_route,$(REPAIR_SCRIPTS)))
+$(eval $(call stage,8_route,$(BUILD)/7_grt.odb,detail_route,$(REPAIR_SCRIPTS)))
+$(eval $(call stage,9_final,$(BUILD)/8_route.odb,final,$(REPAIR_SCRIPTS)))
 
-# Picture
+# Side files of the final stage
+$(BUILD)/9_final.def $(BUILD)/9_final.spef: $(BUILD)/9_final.odb ;
+
+# GDS of the final layout. The SRAM macros have no layout in the kit and stay black boxes.
+KLAYOUT_VERSION = $(shell $(PYTHON) -c "import klayout; print(klayout.__version__)")
+BLACK_BOXES := fakeram.*
+
+$(BUILD)/9_final.gds.stamp: FORCE | $(BUILD)/9_final.odb
+	@$(STAMP) $@ --text "$(KLAYOUT_VERSION)" --text "$(BLACK_BOXES)" flow/scripts/gds_merge.py $(KIT) $(BUILD)/9_final.def
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.gds.stamp
+	$(call TIMED,gds) $(PYTHON) flow/scripts/gds_merge.py --def $(BUILD)/9_final.def --kit $(KIT) \
+		--black-box '$(BLACK_BOXES)' --top $(LEVEL) --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+
+# Pictures: the placed level, and the routed one with its signal wires
 $(BUILD)/reports/5_place.stamp: FORCE | $(BUILD)/5_place.odb
 	@$(STAMP) $@ --text "$(VIEWER_VERSION)" flow/scripts/picture.tcl $(BUILD)/5_place.def
 
@@ -82,17 +113,52 @@ $(BUILD)/reports/5_place.png: $(BUILD)/reports/5_place.stamp
 	PICTURE_DEF=$(BUILD)/5_place.def PICTURE_PNG=$@ $(VIEWER) flow/scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
 
-# Abstract, one session for each corner; the slow one also writes the LEF
+$(BUILD)/reports/9_final.stamp: FORCE | $(BUILD)/9_final.odb
+	@$(STAMP) $@ --text "$(VIEWER_VERSION)" flow/scripts/picture.tcl $(BUILD)/9_final.def
+
+$(BUILD)/reports/9_final.png: $(BUILD)/reports/9_final.stamp
+	PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=$@ PICTURE_ROUTES=1 PICTURE_WIDTH=512 $(VIEWER) flow/scripts/picture.tcl \
+		> $(BUILD)/logs/picture_final.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture_final.log; exit 1; }
+
+# Abstract of the final layout, one session for each corner; the slow one also writes the LEF
+ABSTRACT_INPUTS := $(BUILD)/9_final.odb $(BUILD)/9_final.spef
+
 define view
-$(BUILD)/abstract/$(LEVEL)_$(1).stamp: FORCE | $(BUILD)/5_place.odb
-	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/abstract.tcl $$(SESSION) $$(SETTINGS) $$(SDC) $$(KIT) $(BUILD)/5_place.odb
+$(BUILD)/abstract/$(LEVEL)_$(1).stamp: FORCE | $(ABSTRACT_INPUTS)
+	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/abstract.tcl $$(SESSION) $$(SETTINGS) $$(SDC) $$(KIT) $(ABSTRACT_INPUTS)
 
 $(BUILD)/abstract/$(LEVEL)_$(1).lib: $(BUILD)/abstract/$(LEVEL)_$(1).stamp
-	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/5_place.odb FLOW_CORNER=$(1) $$(call TIMED,abstract_$(1)) $$(PNR) flow/scripts/abstract.tcl \
-		> $(BUILD)/logs/abstract_$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/abstract_$(1).log; exit 1; }
+	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/9_final.odb FLOW_SPEF=$(BUILD)/9_final.spef FLOW_CORNER=$(1) $$(call TIMED,abstract_$(1)) \
+		$$(PNR) flow/scripts/abstract.tcl > $(BUILD)/logs/abstract_$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/abstract_$(1).log; exit 1; }
 endef
 
 $(foreach corner,SS TT FF,$(eval $(call view,$(corner))))
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL)_SS.lib ;
+
+# Hand-off views of the final layout. ASAP7 has one set of extraction rules, so the SPEF of
+# every corner holds the same parasitics.
+$(BUILD)/handoff.stamp: FORCE | $(ABSTRACT_INPUTS)
+	@$(STAMP) $@ --text "$(PNR)" --text "$(PNR_VERSION)" flow/scripts/handoff.tcl $(SESSION) $(SETTINGS) $(SDC) $(KIT) $(ABSTRACT_INPUTS)
+
+$(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).sdc &: $(BUILD)/handoff.stamp
+	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/9_final.odb FLOW_SPEF=$(BUILD)/9_final.spef FLOW_OUT=$(HANDOFF) $(call TIMED,handoff) \
+		$(PNR) flow/scripts/handoff.tcl > $(BUILD)/logs/handoff.log 2>&1 || { tail -n 40 $(BUILD)/logs/handoff.log; exit 1; }
+
+$(HANDOFF)/$(LEVEL).gds: $(BUILD)/9_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.lef: $(BUILD)/abstract/%.lef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.lib: $(BUILD)/abstract/%.lib
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/9_final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 # Checks on the placed level
 check: $(BUILD)/5_place.odb
@@ -106,3 +172,17 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Top level stages
+include flow/top.mk
+
+# Checks beside sign-off: equivalence, scan shift, four-state reset
+include tools/checks.mk
+
+# Project targets: the landing checks, and the full sign-off from a clean checkout
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff_all.sh

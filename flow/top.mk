@@ -1,7 +1,9 @@
-# Top level stages, included by the Makefile: make top, or top-synth|top-floorplan|top-scan|top-pdn|top-place|top-picture
+# Top level stages, included by the Makefile: make top, or top-synth|top-floorplan|top-scan|top-pdn|top-place,
+# top-cts|top-grt|top-route|top-eco|top-final, top-gds|top-picture|top-handoff|top-flat, and the checks
+# top-check|top-route-check, and top-bumps for sign-off's supply feed points
 #
 # The partition enters as its abstract (make abstract), so every top stage also stamps the
-# partition's LEF and slow-corner view and is redone when a new abstract is written.
+# partition's LEF and timing views and is redone when a new abstract is written.
 
 TOP := lbt_top
 TOP_BUILD := build/$(TOP)
@@ -10,19 +12,24 @@ TOP_RTL_FILES := $(sort $(foreach dir,$(TOP_RTL_DIRS),$(wildcard $(dir)/*.sv)))
 TOP_SETTINGS := flow/settings/$(TOP).tcl
 TOP_SDC := constraints/$(TOP).sdc /opt/signoff/sdc.tcl
 PARTITION_ABSTRACT ?= build/lbt_subband/abstract
-TOP_VIEWS := $(PARTITION_ABSTRACT)/lbt_subband.lef $(PARTITION_ABSTRACT)/lbt_subband_SS.lib
+TOP_VIEWS := $(PARTITION_ABSTRACT)/lbt_subband.lef $(PARTITION_ABSTRACT)/lbt_subband_SS.lib $(PARTITION_ABSTRACT)/lbt_subband_FF.lib
 TOP_TIMED = /usr/bin/time -a -o $(TOP_BUILD)/logs/times.txt -f "$(1) %e s %M kB"
 export PARTITION_ABSTRACT
 
-.PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-picture top-clean
+.PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-picture top-clean
 
-top: top-place top-picture
+top: top-final top-route-check top-gds top-picture
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-pdn: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
-top-picture: $(TOP_BUILD)/reports/5_place.png
+top-cts: $(TOP_BUILD)/5_1_cts.odb
+top-grt: $(TOP_BUILD)/5_2_grt.odb
+top-route: $(TOP_BUILD)/5_3_route.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-picture: $(TOP_BUILD)/reports/5_place.png $(TOP_BUILD)/reports/5_3_route.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)
@@ -55,6 +62,12 @@ $(eval $(call top_stage,2_floorplan,$(TOP_BUILD)/1_synth.v,top_floorplan))
 $(eval $(call top_stage,3_scan,$(TOP_BUILD)/2_floorplan.odb,scan_swap))
 $(eval $(call top_stage,4_pdn,$(TOP_BUILD)/3_scan.odb,top_power_grid))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_pdn.odb,top_place,flow/scripts/scan_stitch.tcl))
+TOP_STAGE_SCRIPTS := flow/scripts/top_views.tcl flow/scripts/top_report.tcl flow/scripts/top_route_guards.tcl
+$(eval $(call top_stage,5_1_cts,$(TOP_BUILD)/5_place.odb,top_clock_tree,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,5_2_grt,$(TOP_BUILD)/5_1_cts.odb,top_global_route,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,5_3_route,$(TOP_BUILD)/5_2_grt.odb,top_detail_route,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,5_4_eco,$(TOP_BUILD)/5_3_route.odb,top_eco,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_eco.odb,top_final,$(TOP_STAGE_SCRIPTS)))
 
 # Picture of the placed top
 $(TOP_BUILD)/reports/5_place.stamp: FORCE | $(TOP_BUILD)/5_place.odb
@@ -66,6 +79,103 @@ $(TOP_BUILD)/reports/5_place.png: $(TOP_BUILD)/reports/5_place.stamp
 		> $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
 # Floorplan and scan targets of the placed top
-.PHONY: top-check
+.PHONY: top-check top-route-check top-bumps
 top-check: $(TOP_BUILD)/5_place.odb
 	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/5_place.def
+
+# Layer plan of the routed top: the partitions' layers stay clear over them and in the keep-out
+top-route-check: $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/check_top_routing.py --def $(TOP_BUILD)/6_final.def --lef $(PARTITION_ABSTRACT)/lbt_subband.lef
+
+# Supply feed points of sign-off, from the bumps that placement writes
+top-bumps: $(TOP_BUILD)/5_place.odb
+	$(PYTHON) scripts/bump_sources.py --config signoff/$(TOP).toml --def $(TOP_BUILD)/5_place.def \
+		--bumps $(TOP_BUILD)/reports VDD VSS
+
+# Side files of the final stage
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
+
+# GDS of the final top with the kit's cells and the partition's GDS. The SRAM macros inside the
+# partition have no layout in the kit and stay black boxes.
+PARTITION_GDS ?= build/lbt_subband/9_final.gds
+TOP_BLACK_BOXES := fakeram.*
+TOP_KLAYOUT_VERSION = $(shell $(PYTHON) -c "import klayout; print(klayout.__version__)")
+
+$(TOP_BUILD)/6_final.gds.stamp: FORCE | $(TOP_BUILD)/6_final.odb
+	@$(STAMP) $@ --text "$(TOP_KLAYOUT_VERSION)" --text "$(TOP_BLACK_BOXES)" scripts/merge_top_gds.py $(KIT) \
+		$(TOP_VIEWS) $(PARTITION_GDS) $(TOP_BUILD)/6_final.def
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
+	$(call TOP_TIMED,gds) $(PYTHON) scripts/merge_top_gds.py --def $(TOP_BUILD)/6_final.def --kit $(KIT) --top $(TOP) \
+		--block lbt_subband $(PARTITION_ABSTRACT)/lbt_subband.lef $(PARTITION_GDS) --black-box '$(TOP_BLACK_BOXES)' \
+		--out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# Picture of the routed top with its signal and clock wires
+$(TOP_BUILD)/reports/5_3_route.stamp: FORCE | $(TOP_BUILD)/5_3_route.odb
+	@$(STAMP) $@ --text "$(VIEWER_VERSION)" flow/scripts/top_picture.tcl $(TOP_SETTINGS) $(KIT) $(TOP_VIEWS) \
+		$(TOP_BUILD)/5_3_route.def
+
+$(TOP_BUILD)/reports/5_3_route.png: $(TOP_BUILD)/reports/5_3_route.stamp
+	PICTURE_DEF=$(TOP_BUILD)/5_3_route.def PICTURE_PNG=$@ PICTURE_ROUTES=1 PICTURE_WIDTH=1024 $(VIEWER) \
+		flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/picture_route.log; exit 1; }
+
+# Hand-off views: GDS, netlist, SPEF of each corner, and the constraints of each mode. ASAP7 has
+# one set of extraction rules, so the SPEF of every corner holds the same parasitics.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_MODES := func shift
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF)/$(TOP),.gds .v $(foreach corner,SS TT FF,_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),_$(mode).sdc))
+
+.PHONY: top-gds top-handoff
+top-gds: $(TOP_BUILD)/6_final.gds
+top-handoff: $(TOP_HANDOFF_VIEWS)
+
+$(TOP_HANDOFF)/$(TOP).gds: $(TOP_BUILD)/6_final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+$(TOP_HANDOFF)/$(TOP)_%.spef: $(TOP_BUILD)/6_final.spef
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+define top_handoff_mode
+$(TOP_HANDOFF)/$(TOP)_$(1).stamp: FORCE | $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/top_handoff.tcl $$(SESSION) $$(TOP_SETTINGS) \
+		$$(TOP_SDC) $$(KIT) $$(TOP_VIEWS) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+
+$(TOP_HANDOFF)/$(TOP)_$(1).sdc: $(TOP_HANDOFF)/$(TOP)_$(1).stamp
+	LEVEL=$(TOP) FLOW_IN=$(TOP_BUILD)/6_final.odb FLOW_SPEF=$(TOP_BUILD)/6_final.spef FLOW_OUT=$(TOP_HANDOFF) \
+		SIGNOFF_MODE=$(1) $$(call TOP_TIMED,handoff_$(1)) $$(PNR) flow/scripts/top_handoff.tcl \
+		> $(TOP_BUILD)/logs/handoff_$(1).log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/handoff_$(1).log; exit 1; }
+endef
+
+$(foreach mode,$(TOP_MODES),$(eval $(call top_handoff_mode,$(mode))))
+$(TOP_HANDOFF)/$(TOP).v: $(TOP_HANDOFF)/$(TOP)_func.sdc ;
+
+# Flat timing across the hierarchy: the top's and the partition's final netlists and SPEF, one
+# session for each mode. The partition's files are read as they stand and never made from here,
+# so that this target cannot start a partition build.
+PARTITION_FINAL ?= build/lbt_subband/9_final
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_INPUTS := $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(PARTITION_FINAL).v $(PARTITION_FINAL).spef
+
+.PHONY: top-flat
+top-flat: $(foreach mode,$(TOP_MODES),$(TOP_FLAT)/$(mode)_summary.txt)
+
+define top_flat_mode
+$(TOP_FLAT)/$(1).stamp: FORCE | $(TOP_BUILD)/6_final.odb
+	@test -f $(PARTITION_FINAL).v -a -f $(PARTITION_FINAL).spef || { echo "no $(PARTITION_FINAL).v or .spef"; exit 1; }
+	@mkdir -p $(TOP_FLAT)
+	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" scripts/flat_timing.tcl $$(TOP_SETTINGS) $$(TOP_SDC) $$(KIT) \
+		$(TOP_FLAT_INPUTS)
+
+$(TOP_FLAT)/$(1)_summary.txt: $(TOP_FLAT)/$(1).stamp
+	SIGNOFF_MODE=$(1) FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+		FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v FLAT_PARTITION_SPEF=$(PARTITION_FINAL).spef FLAT_OUT=$(TOP_FLAT) \
+		$$(call TOP_TIMED,flat_$(1)) $$(PNR) scripts/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$(1).log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/flat_$(1).log; exit 1; }
+endef
+
+$(foreach mode,$(TOP_MODES),$(eval $(call top_flat_mode,$(mode))))

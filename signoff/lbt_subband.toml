@@ -4,8 +4,8 @@ design = "designs/lbt_subband.json"
 
 [files]
 synth = "build/lbt_subband/1_synth.v"
-def = "build/lbt_subband/6_final.def"
-gds = "build/lbt_subband/6_final.gds"
+def = "build/lbt_subband/9_final.def"
+gds = "build/lbt_subband/9_final.gds"
 
 # Codebook macros, with the project's own simulation models (plain write)
 [[macro]]
@@ -64,3 +64,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Clock-domain crossings, all in the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.ring_reset_age[0]", "u_ring_node.u_core_side.acknowledge_toggle"]
+reason = "request and acknowledge toggles and the ring reset state, each through a two-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.rst_announce", "u_core_reset.rst_apply"]
+reason = "the core reset states reach the ring domain only through their two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_op", "u_ring_node.held_address", "u_ring_node.held_data"]
+to = ["u_ring_node.u_core_side.cmd_op", "u_ring_node.u_core_side.cmd_addr", "u_ring_node.u_core_side.cmd_data"]
+reason = "the request is held in the ring domain from before its toggle until the acknowledge, and the core side takes it on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_side.read_data"]
+to = ["u_ring_node.result_data"]
+reason = "read data are held in the core domain from before the acknowledge toggle, and the ring side takes them on the synchronised toggle"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port keeps the partition's pins equal to the top's; the partition's clock gates take scan_en as their test enable, so nothing inside reads test_mode"

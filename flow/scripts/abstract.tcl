@@ -22,7 +22,11 @@ foreach line $lines {
 close $view
 
 source flow/scripts/open.tcl
-estimate_parasitics -placement
+
+# Clocks through the built tree, and the routed wires as extracted in the final stage
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $::env(FLOW_SPEF)
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
 if {$corner eq "SS"} {

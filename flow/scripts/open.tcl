@@ -15,12 +15,28 @@ foreach lef $kit(macro_lefs) {
 }
 # The macros have one view, which stands in at every corner.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-set libs {}
-foreach flavour $vt_flavours {
-    lappend libs {*}$kit(libs,$corner,$flavour)
+proc corner_libs {corner} {
+    global kit vt_flavours
+    set libs {}
+    foreach flavour $vt_flavours {
+        lappend libs {*}$kit(libs,$corner,$flavour)
+    }
+    concat $libs [lsearch -inline -all $kit(libs,$corner,RVT) *_SEQ_*] $kit(macro_libs)
 }
-foreach lib [concat $libs [lsearch -inline -all $kit(libs,$corner,RVT) *_SEQ_*] $kit(macro_libs)] {
-    read_liberty $lib
+
+# Stages that repair hold load the slow and the fast corner together.
+if {[info exists both_corners] && $both_corners} {
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set corner [lindex $repair_corners 0]
+} else {
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
 }
 
 # Design, from the netlist or from the last checkpoint

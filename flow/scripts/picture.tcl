@@ -10,11 +10,16 @@ foreach lef $kit(macro_lefs) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The rails would cover every row, so nets are left out and cells and macros shown.
+# The rails would cover every row, so nets are left out and cells and macros shown. A routed
+# level shows its signal and clock wires, still without the supply nets.
 set ::picture_png $::env(PICTURE_PNG)
+set ::picture_routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
+set ::picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
 gui::show {
-    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/*" visible $::picture_routes
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -width 900 $::picture_png
+    save_image -width $::picture_width $::picture_png
 } false

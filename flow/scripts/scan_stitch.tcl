@@ -17,9 +17,16 @@ proc pin_of {cell name} {
 
 # A flop that takes data from the other clock is a synchronizer's first stage, or a register
 # behind a held handshake. No chain may end on one, as scan_out would then read it.
+# A start with no launching clock at all, such as an asynchronous reset pin, counts as another
+# clock too. A port's clocks property is always empty, so its input delay's clock is read from
+# clock_domains.
 proc captures_other_clock {cell clock} {
     foreach start [get_fanin -to [pin_of $cell D] -startpoints_only] {
-        foreach other [get_property $start clocks] {
+        set domains [get_property $start clock_domains]
+        if {![llength $domains]} {
+            return 1
+        }
+        foreach other [concat [get_property $start clocks] $domains] {
             if {[get_name $other] ne $clock} {
                 return 1
             }

@@ -11,10 +11,13 @@ foreach lef $kit(macro_lefs) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and partitions only: no signal or supply wires, no names
-set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Misc/Instances/Names}
+# Cells and partitions, and on a routed top its signal and clock wires; never the supply nets,
+# which would cover every row, nor names
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 3000}]
 set options {}
-foreach control $hidden {
-    lappend options -display_option [list $control false]
+foreach {control visible} [list Nets/Signal $routes Nets/Clock $routes Nets/Power false Nets/Ground false \
+        Misc/Instances/Names false] {
+    lappend options -display_option [list $control $visible]
 }
-save_image -width 3000 {*}$options $::env(PICTURE_PNG)
+save_image -width $width {*}$options $::env(PICTURE_PNG)

@@ -50,3 +50,18 @@ set read_register_size {16.0 16.2}
 
 # Constraints in layout, with scan_en and test_mode free
 set sdc_mode flow
+
+# Clock tree and repair
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The SRAM clock pins are brought this much ahead of the mean register arrival.
+set sram_clock_lead 10.0
+# The SDC's 8 ps of hold uncertainty, and 15 ps more at the SRAM clock pins
+set sram_hold_uncertainty 23.0
+set setup_margin 5.0
+set hold_margin 5.0
+
+# Fill, with fillers of every Vt, since each must match the implant of the cells beside it
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

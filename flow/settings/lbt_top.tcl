@@ -42,7 +42,9 @@ set row_min_width 4.0
 set row_band_min 6.48
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set signal_layers M1-M7
+# M1 carries the cells' pins and is left to them: routed on, it left corner-spacing faults in the
+# west strip and opens at cell pins after an ECO.
+set signal_layers M2-M7
 set clock_layers M4-M7
 set keepout_blocked_layers {M1 M2 M3 M4 M5}
 
@@ -88,3 +90,35 @@ set scan_band 1.08
 set west_strip_members u_sample_pipe.*
 set place_density 0.60
 set sdc_mode flow
+
+# Clock tree and repair
+set repair_corners {SS FF}
+# The trunks cross the partitions on M6 and M7, and branch in the channels on M4 and M5.
+set clock_wire_layers {M6 M5}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set setup_margin 5.0
+set hold_margin 5.0
+
+# Global route
+set route_adjustments {}
+# Ends that meet hold after the tree are left alone on the global routes: a margin just under
+# zero keeps the repair from padding them (6,153 buffers at a margin of 0, 875 at -0.5).
+set route_hold_margin -0.5
+# The partitions' own layers are closed to the top over the partitions, short of their edges by
+# this much, so that their pins (0.084 um deep) are still reached from outside; the same depth of
+# M6 is closed along their south edges.
+set partition_layers {M1 M2 M3 M4 M5}
+set partition_route_inset 0.2
+
+# ECO on the routed top
+# Only ends that miss are repaired: a margin of 1 ps padded 2,263 ends that met.
+set eco_rounds 3
+set eco_hold_margin -0.01
+set eco_cell_shift 4
+set port_buffer BUFx2_ASAP7_75t_L
+# The SDC's 8 ps of hold uncertainty, and 10 ps more at the first flop of each top scan chain
+set scan_head_hold_uncertainty 18.0
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

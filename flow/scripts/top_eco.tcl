@@ -1,0 +1,206 @@
+# Top ECO on the routed database: timing misses and router violations that routing left, mended
+# by repair, small moves and incremental routing
+
+# From here on the top is timed in sign-off's functional mode. The flow mode bounds the scan
+# ports by set_max_delay alone, so their hold was never repaired (scan_in[49] to its first flop
+# missed by 63.6 ps at the slow corner in the first sign-off); the scan flops' SI hold is checked
+# in both sign-off modes alike.
+set ::env(SIGNOFF_MODE) func
+set both_corners 1
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/scripts/top_views.tcl
+source flow/scripts/top_report.tcl
+source flow/scripts/top_route_guards.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Chain heads
+# Sign-off read hold from the scan inputs into the first flop of each top chain up to 7.6 ps worse
+# than this session did (scan_in[48] to u_sample_pipe.smp_data[717]/SI at the fast corner, after
+# the ECO had closed it). Those flops are repaired against more hold uncertainty than the SDC's;
+# it stays in this script and never goes into the SDC.
+set heads {}
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+        lappend heads {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"]
+    }
+}
+set_clock_uncertainty -hold $scan_head_hold_uncertainty $heads
+puts "top eco: [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+top_stage_report 5_4_eco_routed
+
+# Names of nets or cells in a router violation report
+proc violation_items {file kind} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    lsort -unique [lmap {match name} [regexp -all -inline "$kind:(\\S+)" $text] { string map {\\ {}} $name }]
+}
+
+# Legal placement; the cells that it moves are returned with those given, by name.
+proc legalize {cells} {
+    global block
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] ne $place} {
+            dict set cells $name $inst
+        }
+    }
+    return $cells
+}
+
+# Wires of these nets are taken off, and the route wires them anew from their pins.
+proc route_anew {net_names} {
+    global block bottom_layer top_layer reports
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    add_route_guards
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/5_4_eco_drc.rpt
+    remove_route_guards
+}
+
+proc cell_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+set drc_report $reports/5_3_route_drc.rpt
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches. The repairs leave some ports (68 at the
+# first sign-off, core_rst_n and cot_data among them) wired straight to their logic, and only
+# those get one here: a buffer on every port in placement crowded the west strip, whose 775
+# sample inputs get theirs from the repairs, and left 8,281 router violations there.
+proc is_buffer {inst} {
+    get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer
+}
+set buffered {}
+set nets {}
+foreach name [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {([$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+            && ![is_buffer [$iterm getInst]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    if {![dict size $buffered]} {
+        global_route -start_incremental
+    }
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer \
+        -net_name port_net]
+    set_dont_touch $buffer
+    set inst [sta::sta_to_db_inst $buffer]
+    dict set buffered [$inst getName] $inst
+    lappend nets {*}[cell_nets $inst]
+}
+puts "top eco: [dict size $buffered] port buffers"
+if {[dict size $buffered]} {
+    dict for {name inst} [legalize $buffered] {
+        lappend nets {*}[cell_nets $inst]
+    }
+    global_route -end_incremental
+    route_anew [lsort -unique $nets]
+    set drc_report $reports/5_4_eco_drc.rpt
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+}
+
+# Timing, while ends miss
+# The nets of new, resized and moved cells are routed anew, since wire left from before ended in
+# opens at the old pins.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup_slack [sta::worst_slack_cmd max]
+    set hold_slack [sta::worst_slack_cmd min]
+    puts [format "top eco: timing round %d, setup %.1f ps, hold %.1f ps" $round [expr {1e12 * $setup_slack}] \
+        [expr {1e12 * $hold_slack}]]
+    if {$setup_slack >= 0 && $hold_slack >= 0} break
+
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    set changed [legalize $changed]
+    set nets {}
+    dict for {name inst} $changed {
+        lappend nets {*}[cell_nets $inst]
+    }
+    puts "top eco: [dict size $changed] new, resized or moved cells"
+    global_route -end_incremental
+    route_anew [lsort -unique $nets]
+    set drc_report $reports/5_4_eco_drc.rpt
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+}
+
+# Router violations
+# Nets that the route leaves open are wired anew. A violation against a cell's own shapes, which
+# rerouting its nets did not cure, is left behind by moving the cell a few sites.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set nets [violation_items $drc_report net]
+    set cells [violation_items $drc_report inst]
+    if {![llength $nets] && ![llength $cells]} break
+    puts "top eco: violation round $round, [llength $nets] nets, [llength $cells] cells"
+    set movable {}
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $eco_cell_shift * [[[$inst getMaster] getSite] getWidth]}] $y
+        dict set movable $name $inst
+    }
+    dict for {name inst} [legalize $movable] {
+        lappend nets {*}[cell_nets $inst]
+    }
+    route_anew [lsort -unique $nets]
+    set drc_report $reports/5_4_eco_drc.rpt
+}
+extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+
+# The final stage fails on any violation left here.
+set drc_file [open $drc_report]
+set drc_count [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+puts "top eco: $drc_count router DRC violations"
+
+source flow/scripts/checkpoint.tcl
+top_stage_report 5_4_eco
