@@ -236,7 +236,8 @@ module lbt_cot (
   // Register reads: BEAM_ST through port A, COT_PAIR from the table
   always_ff @(posedge clk) begin
     if (pair_read_take) begin
-      pair_read <= {pair_valid[read_index[4:0]], pair_a[read_index[4:0]], pair_b[read_index[4:0]]};
+      // An empty pair slot reads 0, whatever beams it last held
+      pair_read <= pair_valid[read_index[4:0]] ? {1'b1, pair_a[read_index[4:0]], pair_b[read_index[4:0]]} : 15'b0;
     end
   end
 
