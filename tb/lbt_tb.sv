@@ -780,15 +780,20 @@ module lbt_tb;
   task automatic set_ctrl(logic [31:0] value);
     longint sent;
     bit old_pause;
+    int index;
     old_pause = ctrl_value[1];
     sent = cycle;
-    reg_write(0, REG_CTRL, value);
-    note($sformatf("CTRL %h written, sent at cycle %0d, back at %0d", value, sent, cycle));
+    // Open until the write comes back accepted
+    index = pause_to.size();
     if (value[1] != old_pause) begin
       pause_early.push_back(sent);
-      pause_late.push_back(cycle + 16);
+      pause_late.push_back(64'h7FFF_FFFF_FFFF_FFFF);
       pause_to.push_back(value[1]);
     end
+    reg_write(0, REG_CTRL, value);
+    note($sformatf("CTRL %h written, sent at cycle %0d, back at %0d", value, sent, cycle));
+    if (value[1] != old_pause && index < pause_to.size())
+      pause_late[index] = cycle + 16;
   endtask
 
   // 0 or 1 when known, 2 when a change may be under way
