@@ -14,8 +14,8 @@ beam scheduler.
 **Status: not signed off.** Both levels are routed at full size with zero
 router DRC violations and positive slack at the slow and fast corners in the
 flow. The partition passes every layout, timing, logic and deck check of the
-sign-off command. The testbench passes eight of its ten runs; the two that
-fail (rewrite and ring_reset) keep coverage and mutants from running. The top
+sign-off command. The testbench passes nine of its ten runs; the one that
+fails (ring_reset) keeps coverage and mutants from running. The top
 level's whole sign-off still misses on hold at the scan inputs, port skew in
 the west strip, routing markers at the partitions' east pins and M6 width under
 the power grid. Every open item stands in `signoff/pending` with its figure.
@@ -53,7 +53,8 @@ chains, four-state reset, floorplan and routing targets.
 
 Open, each with its figure in `signoff/pending`:
 
-- testbench runs rewrite and ring_reset, and with them coverage and mutants;
+- testbench run ring_reset, and with it coverage and mutants, which also
+  report that the RTL as Yosys reads it fails the acceptance run;
 - gate-level simulation, power and IR drop, not yet run since the bench passes
   its load runs;
 - top: hold at the scan inputs, port skew, routing markers, M6 width, and the
