@@ -11,9 +11,9 @@ beam scheduler.
 
 ![Routed top level](doc/images/lbt_top_routed.png)
 
-**Status: not signed off.** Both levels are routed at full size with zero
-router DRC violations and positive slack at the slow and fast corners in the
-flow. The partition passes every layout, timing, logic and deck check of the
+**Status: not signed off.** Both levels are routed at full size with positive
+slack at the slow and fast corners in the flow; the partition has no router DRC
+violation and the top's clean rebuild leaves two. The partition passes every layout, timing, logic and deck check of the
 sign-off command. The testbench passes nine of its ten runs; the one that
 fails (ring_reset) keeps coverage and mutants from running. The top
 level's whole sign-off still misses on hold at the scan inputs, port skew in
