@@ -213,7 +213,11 @@ module lbt_ring_node #(
           if (ring_rst || ring_resetting || !ring_in_valid || ring_in_sop) begin
             state <= IDLE;
           end else begin
-            held_data[32*word_index +: 32] <= ring_in_data;
+            case (word_index)
+              2'd0: held_data[31:0] <= ring_in_data;
+              2'd1: held_data[63:32] <= ring_in_data;
+              2'd2: held_data[95:64] <= ring_in_data;
+            endcase
             word_index <= word_index + 2'd1;
             if (last_word) begin
               state <= LAUNCH;

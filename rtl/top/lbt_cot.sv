@@ -222,7 +222,11 @@ module lbt_cot (
     end else if (grant_add) begin
       pair_valid[request_pair] <= 1'b1;
     end else if (do_release) begin
-      pair_valid[{request_cot, 2'b00} +: 4] <= 4'b0000;
+      for (int cot = 0; cot < 8; cot++) begin
+        if (request_cot == 3'(cot)) begin
+          pair_valid[4*cot +: 4] <= 4'b0000;
+        end
+      end
     end
   end
 
