@@ -76,6 +76,12 @@ configuration and codebook they have. No register and no codebook word changes
 because of a ring reset. A request that was accepted but not yet carried out
 when the ring reset began is dropped.
 
+The ring takes packets again from the 16th ``ring_clk`` cycle after
+``ring_rst_n`` rises at the pins. The reset passes the top's synchronizer and
+two registers to the partitions, and each node then waits six more cycles
+before it accepts a request. A packet that starts earlier may be lost or
+refused, and one that starts in that 16th cycle or later is handled as usual.
+
 Handshake between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
