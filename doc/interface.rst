@@ -74,7 +74,8 @@ cycles, by which time the core side has seen the reset and ignores the
 handshake. Sensing, scans, the result stream and the COT link carry on with the
 configuration and codebook they have. No register and no codebook word changes
 because of a ring reset. A request that was accepted but not yet carried out
-when the ring reset began is dropped.
+when the ring reset began may still be carried out, or may be dropped, as the
+table of resolved collisions says.
 
 The ring takes packets again from the 16th ``ring_clk`` cycle after
 ``ring_rst_n`` rises at the pins. The reset passes the top's synchronizer and
