@@ -15,11 +15,18 @@ module lbt_ring_host
 );
 
   localparam int LOSS_TIMEOUT = 64;
-  localparam int SETTLE_AFTER_RESET = 12;
+
+  // Rising edges of ring_clk counted from the release of ring_rst_n at the pins. A packet
+  // whose header enters on an earlier edge than READY_EDGE may be lost or refused. Words of
+  // such a packet can still leave the ring up to STRAY_EDGES, after the transit of the
+  // seven nodes and three data words.
+  localparam int READY_EDGE = 16;
+  localparam int STRAY_EDGES = READY_EDGE + 12;
 
   typedef struct packed {
     ring_packet_t packet;
     longint       entry_cycle;
+    longint       start_edge;
     bit           loss_allowed;
   } flight_t;
 
@@ -40,10 +47,16 @@ module lbt_ring_host
   logic [31:0] out_data [int];
   longint      out_entry_cycle [int];
   longint      out_exit_cycle [int];
+  longint      out_start_edge [int];
 
   // Ring reset bookkeeping
-  longint reset_end_cycle = -1000;
+  longint edges_since_release;
   int     reset_count;
+
+  // A packet held back for one edge after the release
+  bit           timed_waiting;
+  int           timed_edge;
+  ring_packet_t timed_packet;
 
   function automatic void report(string text);
     errors++;
@@ -61,8 +74,27 @@ module lbt_ring_host
     ring_in_data = 0;
   end
 
-  always @(negedge ring_clk) begin
+  // The edge count only changes on rising edges and the releases come between them, so the
+  // edge that samples a word driven here is known without a race against the release.
+  function automatic void start_packet(ring_packet_t packet, longint start_edge);
     flight_t entry;
+    current = packet;
+    ring_in_valid = 1;
+    ring_in_sop = 1;
+    ring_in_data = current.word[0];
+    word_index = 1;
+    sending = current.words > 0;
+    entry.packet = current;
+    entry.entry_cycle = cycle;
+    entry.start_edge = start_edge;
+    entry.loss_allowed = start_edge < READY_EDGE;
+    entry_time_of[current.id] = $realtime + 2.5;
+    flight.push_back(entry);
+  endfunction
+
+  always @(negedge ring_clk) begin
+    longint next_edge;
+    next_edge = ring_rst_n ? edges_since_release + 1 : 0;
     if (sending && !ring_rst_n && !allow_in_reset)
       sending = 0;
     if (sending) begin
@@ -72,18 +104,14 @@ module lbt_ring_host
       word_index++;
       if (word_index > int'(current.words))
         sending = 0;
+    end else if (timed_waiting && ring_rst_n && next_edge >= timed_edge) begin
+      if (next_edge > timed_edge)
+        report($sformatf("packet %0d was due on edge %0d after the release but enters on edge %0d",
+                         timed_packet.id, timed_edge, next_edge));
+      timed_waiting = 0;
+      start_packet(timed_packet, next_edge);
     end else if (send_queue.size() > 0 && (ring_rst_n || allow_in_reset)) begin
-      current = send_queue.pop_front();
-      ring_in_valid = 1;
-      ring_in_sop = 1;
-      ring_in_data = current.word[0];
-      word_index = 1;
-      sending = current.words > 0;
-      entry.packet = current;
-      entry.entry_cycle = cycle;
-      entry.loss_allowed = !ring_rst_n || (cycle - reset_end_cycle) < SETTLE_AFTER_RESET;
-      entry_time_of[current.id] = $realtime + 2.5;
-      flight.push_back(entry);
+      start_packet(send_queue.pop_front(), next_edge);
     end else begin
       ring_in_valid = 0;
       ring_in_sop = xorshift(rng_state) % 2;
@@ -94,12 +122,13 @@ module lbt_ring_host
   // Ring reset marks every packet in flight as possibly lost
   always @(negedge ring_rst_n) begin
     reset_count++;
+    edges_since_release = 0;
     foreach (flight[i])
       flight[i].loss_allowed = 1;
   end
 
   always @(posedge ring_rst_n)
-    reset_end_cycle = cycle;
+    edges_since_release = 0;
 
   // Receiver
   bit          rx_active;
@@ -118,6 +147,7 @@ module lbt_ring_host
     out_data[id] = 'x;
     out_entry_cycle[id] = entry.entry_cycle;
     out_exit_cycle[id] = cycle;
+    out_start_edge[id] = entry.start_edge;
   endfunction
 
   function automatic void finish_packet(bit truncated);
@@ -147,11 +177,18 @@ module lbt_ring_host
     out_data[id] = rx_first;
     out_entry_cycle[id] = entry.entry_cycle;
     out_exit_cycle[id] = cycle;
+    out_start_edge[id] = entry.start_edge;
+  endfunction
+
+  function automatic bit strays_possible();
+    return !ring_rst_n || edges_since_release <= STRAY_EDGES;
   endfunction
 
   always @(posedge ring_clk) begin
     bit consumed;
     cycle <= cycle + 1;
+    if (ring_rst_n)
+      edges_since_release++;
     consumed = 0;
 
     if (rx_active) begin
@@ -177,7 +214,7 @@ module lbt_ring_host
         if (found < 0 && flight[i].packet.word[0][21:16] == ring_out_data[21:16])
           found = i;
       if (found < 0) begin
-        if (ring_rst_n && (cycle - reset_end_cycle) > SETTLE_AFTER_RESET)
+        if (!strays_possible())
           report($sformatf("header %h left the ring but was never sent", ring_out_data));
       end else begin
         while (found > 0) begin
@@ -193,7 +230,7 @@ module lbt_ring_host
           rx_active = 1;
       end
     end else if (ring_out_valid && !consumed) begin
-      if (ring_rst_n && (cycle - reset_end_cycle) > SETTLE_AFTER_RESET)
+      if (!strays_possible())
         report($sformatf("data word %h left the ring outside a packet", ring_out_data));
     end
 
@@ -207,10 +244,12 @@ module lbt_ring_host
     end
   end
 
-  // One packet, waiting for its outcome
-  task automatic transact(input logic [3:0][31:0] words, input int count, output logic [31:0] header,
-                          output logic [31:0] data, output bit was_lost, output longint entry_cycle,
-                          output longint exit_cycle, output realtime entry_time);
+  // One packet, waiting for its outcome. With at_edge above 0 the header enters on exactly
+  // that rising edge after the last release of ring_rst_n.
+  task automatic transact(input logic [3:0][31:0] words, input int count, input int at_edge,
+                          output logic [31:0] header, output logic [31:0] data, output bit was_lost,
+                          output longint entry_cycle, output longint exit_cycle, output realtime entry_time,
+                          output longint start_edge);
     ring_packet_t packet;
     int id;
     id = next_id;
@@ -219,7 +258,15 @@ module lbt_ring_host
     packet.words = count;
     packet.word = words;
     packet.word[0][21:16] = id[5:0];
-    send_queue.push_back(packet);
+    if (at_edge > 0) begin
+      if (timed_waiting || (ring_rst_n && edges_since_release + 1 > at_edge))
+        report($sformatf("packet %0d cannot be placed on edge %0d after the release", id, at_edge));
+      timed_packet = packet;
+      timed_edge = at_edge;
+      timed_waiting = 1;
+    end else begin
+      send_queue.push_back(packet);
+    end
     while (!done.exists(id))
       @(posedge ring_clk);
     header = out_header[id];
@@ -228,17 +275,19 @@ module lbt_ring_host
     entry_cycle = out_entry_cycle[id];
     exit_cycle = out_exit_cycle[id];
     entry_time = entry_time_of[id];
+    start_edge = out_start_edge[id];
     done.delete(id);
     lost.delete(id);
     out_header.delete(id);
     out_data.delete(id);
     out_entry_cycle.delete(id);
     out_exit_cycle.delete(id);
+    out_start_edge.delete(id);
     entry_time_of.delete(id);
   endtask
 
   function automatic bit idle();
-    return send_queue.size() == 0 && flight.size() == 0 && !sending;
+    return send_queue.size() == 0 && flight.size() == 0 && !sending && !timed_waiting;
   endfunction
 
 endmodule

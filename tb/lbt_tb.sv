@@ -408,26 +408,38 @@ module lbt_tb;
   logic [1:0]  last_outcome;
   realtime     last_entry_time;
   longint      last_exit_cycle;
+  longint      last_start_edge;
   bit          retry_lost = 1;
 
-  task automatic ring_once(input logic [3:0] op, input int hop, input logic [15:0] address,
-                           input logic [95:0] data, output logic [1:0] outcome,
-                           output logic [31:0] value, output bit lost, output realtime entry_time);
+  // One packet; with at_edge above 0 its header enters on that rising edge of ring_clk
+  // after the last release of ring_rst_n
+  task automatic ring_once_at(input int at_edge, input logic [3:0] op, input int hop,
+                              input logic [15:0] address, input logic [95:0] data,
+                              output logic [1:0] outcome, output logic [31:0] value, output bit lost,
+                              output realtime entry_time);
     logic [3:0][31:0] words;
     logic [31:0] header;
     longint entry_cycle;
     longint exit_cycle;
+    longint start_edge;
     int count;
     words[0] = ring_header(op, hop[2:0], address);
     words[1] = data[31:0];
     words[2] = data[63:32];
     words[3] = data[95:64];
     count = op == OP_CB_WRITE ? 3 : 1;
-    u_ring.transact(words, count, header, value, lost, entry_cycle, exit_cycle, entry_time);
+    u_ring.transact(words, count, at_edge, header, value, lost, entry_cycle, exit_cycle, entry_time, start_edge);
     outcome = lost ? OUTCOME_NONE : header[23:22];
     last_outcome = outcome;
     last_entry_time = entry_time;
     last_exit_cycle = cycle;
+    last_start_edge = start_edge;
+  endtask
+
+  task automatic ring_once(input logic [3:0] op, input int hop, input logic [15:0] address,
+                           input logic [95:0] data, output logic [1:0] outcome,
+                           output logic [31:0] value, output bit lost, output realtime entry_time);
+    ring_once_at(0, op, hop, address, data, outcome, value, lost, entry_time);
   endtask
 
   // Repeats a request until it is accepted
@@ -759,6 +771,8 @@ module lbt_tb;
         int window;
         window = slot_plan.pop_front();
         next_strobe = cycle + slot_period;
+        // Marked at once, so that a wait for the driven slots cannot end between the pop and the strobe
+        driving_window = 1;
         drive_window(window);
       end
     end
@@ -1496,6 +1510,12 @@ module lbt_tb;
     check_info();
     if (checked_packets != 2 * 8 * BEAMS / 8 * 1 && checked_packets < 16)
       error($sformatf("only %0d packets were compared whole with the model", checked_packets));
+
+    // Every threshold reads back as loaded
+    for (int b = 0; b < BEAMS; b++) begin
+      check_reg(0, REG_THR_SB + 16'(b), thr_file_sb[b]);
+      check_reg(0, REG_THR_WB + 16'(b), thr_file_wb[b]);
+    end
   endtask
 
   task automatic run_workload();
@@ -1527,10 +1547,16 @@ module lbt_tb;
     check_codebook_counts();
   endtask
 
+  // From the last beat of a scan's beam 0 to the strobe whose window closes in
+  // the cycle after that scan ends, with 256-cycle windows and no holds,
+  // measured once with a monitor on the slot controller
+  localparam int SCAN_END_STROBE = 752;
+
   task automatic run_backpressure();
     int beams [$];
     int skipped_in_hold;
     bit skipping;
+    int first;
     beams = '{0, 127};
     setup_short_windows();
     foreach (beams[i])
@@ -1573,6 +1599,33 @@ module lbt_tb;
       error("no window was dropped while the stream was held for three slots");
     check_skips();
     check_reg(0, REG_SLOT, 10);
+
+    // Windows that close one cycle after, in and one cycle before the cycle in
+    // which a scan ends while the other buffer waits full. Each is placed from
+    // the first beam of the scan that it meets. Whether a window closing there
+    // finds a free buffer is left to the design, so it may also be dropped.
+    ready_mode = READY_ALWAYS;
+    wait_cycles(8);
+    first = int'(slot_next);
+    slot_period = 300;
+    next_strobe = cycle + 4;
+    slot_plan = '{2, 3};
+    wait_slots_driven();
+    allow_default = ALLOW_BEAMS | ALLOW_SKIP_OVERRUN;
+    for (int i = 0; i < 3; i++) begin
+      while (slot_status[first + i] == SLOT_WAITING)
+        @(negedge core_clk);
+      if (!slot_first_beam.exists(first + i))
+        break;
+      next_strobe = slot_first_beam[first + i] + SCAN_END_STROBE + 1 - i;
+      slot_plan = '{4 + i};
+      wait_slots_driven();
+    end
+    allow_default = ALLOW_BEAMS;
+    drain();
+    if (slot_status[first] != SLOT_DONE || slot_status[first + 1] != SLOT_DONE)
+      error($sformatf("slots %0d and %0d should both be scanned", first, first + 1));
+    check_skips();
   endtask
 
   // Words written during one scan phase, by beam and word range
@@ -1773,11 +1826,16 @@ module lbt_tb;
 
   task automatic run_cot();
     int beams [$];
+    int checked [$];
     beams = '{0, 31, 32, 127};
+    checked = '{0, 2, 31, 32, 127};
     setup_short_windows();
     foreach (beams[i])
       queue_thresholds(beams[i]);
-    load_beams(beams, 0);
+    // Beam 2 is busy in every slot, so its flag is set while the other beams are looked up
+    queue_register(REG_THR_SB + 16'd2, 32'd0);
+    queue_register(REG_THR_WB + 16'd2, 32'd0);
+    load_beams(checked, 0);
     run_work();
     settle();
 
@@ -1808,7 +1866,9 @@ module lbt_tb;
     wait_slots_driven();
     cot_quiet();
     drain();
-    check_cot_registers(beams);
+    check_cot_registers(checked);
+    if (!pred_busy[2])
+      error("beam 2 was not busy in the last slot although its thresholds are 0");
     if (cot_grants == 0 || cot_refusals[1] == 0 || cot_refusals[2] == 0)
       error($sformatf("COT replies did not reach every outcome: %0d granted, refused %0d/%0d/%0d",
                       cot_grants, cot_refusals[1], cot_refusals[2], cot_refusals[3]));
@@ -1982,6 +2042,15 @@ module lbt_tb;
 
   // Ring reset during one transfer, the reset placed at an offset from
   // the packet's entry
+  localparam int RING_READY_EDGE = 16;
+
+  int ring_probe_beams [$];
+
+  function automatic logic [95:0] other_version(int subband, int address);
+    return cb_now[subband][address] === cb_file[0][subband][address]
+           ? cb_file[1][subband][address] : cb_file[0][subband][address];
+  endfunction
+
   task automatic ring_reset_trial(int hop, int transfers, bit write, int offset, int index);
     logic [31:0] value;
     logic [1:0] outcome;
@@ -1994,6 +2063,12 @@ module lbt_tb;
     logic [95:0] data;
     logic [15:0] address;
     logic [3:0] op;
+    logic [3:0] probe_op;
+    logic [15:0] probe_address;
+    logic [95:0] probe_data;
+    logic [1:0] probe_outcome;
+    bit probe_lost;
+    longint probe_edge;
 
     // Completed transfers first, so that the handshake toggles stand at odd or even
     for (int i = 0; i < transfers; i++)
@@ -2016,8 +2091,19 @@ module lbt_tb;
     end else begin
       op = OP_CB_WRITE;
       address = 16'(8 * 5 + word);
-      data = cb_state[subband][8 * 5 + word] == CB_EXACT && cb_now[subband][8 * 5 + word] === cb_file[0][subband][8 * 5 + word]
-             ? cb_file[1][subband][8 * 5 + word] : cb_file[0][subband][8 * 5 + word];
+      data = other_version(subband, 8 * 5 + word);
+    end
+
+    // The write on the 16th edge after the release: a threshold at the top, and in a
+    // partition the word that the trial wrote, put back to its value from before the trial
+    if (hop == 0) begin
+      probe_op = OP_WRITE;
+      probe_address = REG_THR_WB + 16'(beam);
+      probe_data = {64'd0, random32()};
+    end else begin
+      probe_op = OP_CB_WRITE;
+      probe_address = 16'(8 * 5 + word);
+      probe_data = write ? cb_now[subband][8 * 5 + word] : other_version(subband, 8 * 5 + word);
     end
 
     @(negedge ring_clk);
@@ -2035,6 +2121,23 @@ module lbt_tb;
         ring_rst_n = 0;
         wait_ring(16);
         ring_rst_n = 1;
+        fork
+          // A read in the cycle of the release finds no result, if it is not lost
+          begin
+            logic [1:0] early_outcome;
+            logic [31:0] early_value;
+            bit early_lost;
+            realtime early_time;
+            ring_once(OP_READ, 0, REG_CTRL, 96'd0, early_outcome, early_value, early_lost, early_time);
+            if (early_outcome == OUTCOME_ACCEPTED || early_outcome == OUTCOME_ERROR)
+              error($sformatf("a read of CTRL sent at a ring reset release gave outcome %0d", early_outcome));
+          end
+          begin
+            ring_once_at(RING_READY_EDGE, probe_op, hop, probe_address, probe_data, probe_outcome,
+                         value, probe_lost, entry_time);
+            probe_edge = last_start_edge;
+          end
+        join
       end
     join
     u_ring.allow_in_reset = 0;
@@ -2053,7 +2156,20 @@ module lbt_tb;
     if (outcome == OUTCOME_ERROR)
       error($sformatf("ring reset trial at hop %0d gave an error outcome", hop));
 
-    // An access in the first ring cycle after the release
+    // The first cycle in which the ring takes packets again
+    if (probe_outcome !== OUTCOME_ACCEPTED || probe_lost || probe_edge != RING_READY_EDGE)
+      error($sformatf("op %0d hop %0d address %h entered on edge %0d after a ring reset release: %s",
+                      probe_op, hop, probe_address, probe_edge,
+                      probe_lost ? "lost" : $sformatf("outcome %0d, expected accepted", probe_outcome)));
+    else if (hop == 0) begin
+      register_accepted(probe_address, probe_data[31:0]);
+      ring_probe_beams.push_back(beam);
+    end else begin
+      cb_accepted(subband, 8 * 5 + word, probe_data, 1);
+      cb_count_low[subband]++;
+      cb_count_high[subband]++;
+    end
+
     reg_read(0, REG_CTRL, value);
     if (value !== ctrl_value)
       error($sformatf("CTRL reads %h after a ring reset, expected %h", value, ctrl_value));
@@ -2105,13 +2221,25 @@ module lbt_tb;
         error($sformatf("THR_SB of beam %0d reads %h after ring resets, expected %h or %h",
                         beam, value, thr_sb_old[beam], thr_sb_now[beam]));
     end
+    foreach (ring_probe_beams[i])
+      check_reg(0, REG_THR_WB + 16'(ring_probe_beams[i]), thr_wb_now[ring_probe_beams[i]]);
     check_codebook_counts();
     check_cot_registers(beams);
+
+    // Every word that a trial wrote has been put back by its probe, so beam 5 is exact again
+    settle_codebook();
+    slot_plan = '{2};
+    drain();
+    for (int s = 0; s < SUBBANDS; s++)
+      if (!entry_exact(s, 5))
+        error($sformatf("beam 5 of sub-band %0d is not known exactly after the ring resets", s));
   endtask
 
   task automatic run_resets();
     int beams [$];
     logic [31:0] value;
+    int number;
+    int waiting_writes;
     beams = '{0, 127};
 
     // Both resets together from the simulator's start state (start_run)
@@ -2188,6 +2316,39 @@ module lbt_tb;
     cot_quiet();
     drain();
     check_cot_registers(beams);
+
+    // Codebook writes still waiting for their bank when the core reset comes
+    // are dropped. The stream is held so that the scan stays in bank 0, and
+    // every partition takes a write to beam 0 there; none may land.
+    number = int'(slot_next);
+    ready_mode = READY_LOW;
+    slot_plan = '{7};
+    wait_scan_start(number);
+    wait_cycles(200);
+    waiting_writes = 0;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      automatic int subband = s;
+      fork
+        begin
+          logic [31:0] unused;
+          ring_until_accepted(OP_CB_WRITE, subband + 1, 16'(subband), ~cb_now[subband][subband], unused);
+          waiting_writes++;
+        end
+      join_none
+    end
+    while (waiting_writes < SUBBANDS)
+      @(negedge core_clk);
+    core_reset_pulse(136);
+    ready_mode = READY_ALWAYS;
+    check_reset_values(beams);
+    setup_short_windows();
+    foreach (beams[i])
+      queue_thresholds(beams[i]);
+    run_work();
+    wait_cycles(100);
+    settle_thresholds();
+    slot_plan = '{8};
+    drain();
   endtask
 
   task automatic run_registers();
