@@ -268,6 +268,11 @@ When a window closes the top does one of three things:
 3. otherwise it drops the window and reports the slot as skipped with
    reason 1, and the ``SKIPS.overrun`` count increments.
 
+Skipped-slot reports wait in a queue of four for the result stream. A window
+that closes while four reports are already waiting (the stream held back for
+several slots) is still dropped and counted in ``SKIPS``, but sends no report.
+A dropped buffer under pause waits until the queue has room.
+
 A full buffer is scanned when the projection engine is idle and ``CTRL.pause``
 is 0, the older of two full buffers first. A buffer is free again when the
 energies of its last beam have reached the top.
