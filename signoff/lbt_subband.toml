@@ -16,6 +16,12 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
 
+# Power is taken over the workload's own slots, because the codebook load over the ring
+# ahead of them fills nearly three quarters of the run with the core idle
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Modes
 [[mode]]
 name = "func"
