@@ -135,8 +135,9 @@ and passes the partitions' chains to its pins, 64 in all.
 Floorplan
 ---------
 
-The first estimate below is redone from each synthesis, and the outline is
-fixed at RTL freeze.
+The first estimate below was made before synthesis. The outline that the
+layout uses, fixed at RTL freeze, is derived from the synthesized partition
+after it.
 
 Partition size. At 45,000 cells of about 0.155 µm² each (scan flops included)
 the cells take about 6,980 µm². The eight macros take 4 x (702.2 + 351.1) =
@@ -153,6 +154,32 @@ is 98 µm and the height W/2 = 276 µm holds two rows of partitions (254 µm), t
 inside the east column, so no partition moves. It holds no cells or macros and
 no M1 to M5 wiring. Top-level signals on M6 and M7, and the M8/M9 supply mesh,
 may cross it.
+
+Frozen outline. Synthesis of the frozen RTL gives 28,029 partition cells. Their
+area is 3,809 µm², and scan adds 437 µm², so with the macros the partition
+holds 8,459 µm². At 63% utilization that needs 13,428 µm² of core. The macro
+band sets the width, and the core comes out 132.35 x 102.60 µm (13,579 µm²),
+so the partition with its 1.08 µm margin is 134.51 x 104.76 µm. Across the die,
+the west strip, three partitions, two channels and the 1.08 µm halo of the last
+partition take 10 + 3 x 134.51 + 2 x 12 + 1.08 = 438.6 µm. That must be at most
+85% of the width, so W >= 516.03 µm. Down the die, two partitions, the channel
+and two 5 µm margins take 231.5 µm, which is less than W/2. With the height
+rounded up to whole rows of 0.27 µm, the die is 516.24 x 258.12 µm
+(133,252 µm²). The east column is then 78.70 µm wide (15.2%), and the keep-out
+is 77.44 x 77.44 µm in the north-east corner.
+
+============================ ==========================
+outline item                 value at RTL freeze
+============================ ==========================
+die width                    516.24 µm
+die height                   258.12 µm
+die area                     133,252 µm²
+partition (with margin)      134.51 x 104.76 µm
+west strip                   10 µm
+channels between partitions  12 µm
+east column                  78.70 µm (15.2%)
+keep-out, north-east corner  77.44 x 77.44 µm
+============================ ==========================
 
 ::
 

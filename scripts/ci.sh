@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: model, the flow at full size through detailed routing at both levels, the
-# sign-off command's function checks and early run, floorplan and routing targets, equivalence,
-# scan shift and four-state simulations, and the flow's own slack and DRC gates.
+# sign-off command's function checks (coverage since RTL freeze) and early run, floorplan and
+# routing targets, equivalence, scan shift and four-state simulations, and the flow's own slack
+# and DRC gates.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -48,7 +49,7 @@ step checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAG
 
 # Sign-off: function checks and the early run on each placed layout
 for level in lbt_subband lbt_top; do
-    step function-$level signoff run signoff/$level.toml --only lock,design,bench,mutants -j 8 --out build/ci/$level.function
+    step function-$level signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/$level.function
     step early-$level signoff run signoff/$level.toml --early build/$level/5_place.def -j 8 --out build/ci/$level.early
 done
 
