@@ -64,9 +64,14 @@ def main():
             open_items += 1
         else:
             print(f"FAIL {key} {detail} at {stage}")
+    # A row with nothing failing under it is stale, and fails until it is removed.
+    failed = {f"flow-{level}-{key}" for key, detail in failures}
+    stale = sorted(row for row in listed if row.startswith(f"flow-{level}-") and row not in failed)
+    for row in stale:
+        print(f"FAIL nothing fails under the pending row {row} at {stage}: remove the row")
     print(f"{level} at {stage}: {len(slack)} slack figures, {len(failures) - open_items} failing, "
-          f"{open_items} listed as pending")
-    return 1 if len(failures) > open_items else 0
+          f"{open_items} listed as pending, {len(stale)} stale pending rows")
+    return 1 if len(failures) > open_items or stale else 0
 
 
 if __name__ == "__main__":

@@ -27,20 +27,63 @@ foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
         lappend heads {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"]
     }
 }
+
+# Registers behind the inputs
+# Sign-off read the other port paths up to 6 ps worse than this session (setup from scan_in[0]
+# into u_sb0 at the slow corner, hold from cot_data[26] at the fast one), since it picks the
+# reference register of the mean clock arrival at each corner apart. The registers behind the
+# inputs are repaired against more hold uncertainty, and setup everywhere against a margin.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $port_budget_free} {
+        lappend inputs $port
+    }
+}
+set captures {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+        dict set captures [get_full_name $cell] 1
+    }
+}
+set capture_pins [get_pins -of_objects [get_cells [dict keys $captures]] -filter "is_register_clock == 1"]
+set_clock_uncertainty -hold $port_hold_uncertainty $capture_pins
 set_clock_uncertainty -hold $scan_head_hold_uncertainty $heads
-puts "top eco: [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
+puts "top eco: [llength $capture_pins] registers behind the inputs at $port_hold_uncertainty ps and [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 top_stage_report 5_4_eco_routed
 
-# Names of nets or cells in a router violation report
+# Names of nets or cells in a router violation report, as the database spells them
 proc violation_items {file kind} {
     set report [open $file]
     set text [read $report]
     close $report
-    lsort -unique [lmap {match name} [regexp -all -inline "$kind:(\\S+)" $text] { string map {\\ {}} $name }]
+    lsort -unique [lmap {match name} [regexp -all -inline "$kind:(\\S+)" $text] { set name }]
+}
+
+# Cells under the violations of a router report, within a margin of each marker, in database units
+proc violation_cells {file margin} {
+    global block dbu
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set cells {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        foreach inst [$block getInsts] {
+            set bbox [$inst getBBox]
+            if {[$bbox xMin] < [lindex $box 2] + $margin && [$bbox xMax] > [lindex $box 0] - $margin
+                && [$bbox yMin] < [lindex $box 3] + $margin && [$bbox yMax] > [lindex $box 1] - $margin
+                && [$inst getPlacementStatus] eq "PLACED"} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    return $cells
 }
 
 # Legal placement; the cells that it moves are returned with those given, by name.
@@ -142,15 +185,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set hold_slack [sta::worst_slack_cmd min]
     puts [format "top eco: timing round %d, setup %.1f ps, hold %.1f ps" $round [expr {1e12 * $setup_slack}] \
         [expr {1e12 * $hold_slack}]]
-    if {$setup_slack >= 0 && $hold_slack >= 0} break
+    if {$setup_slack >= 1e-12 * $eco_setup_margin && $hold_slack >= 0} break
 
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0
+    if {$setup_slack < 1e-12 * $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin
     set changed {}
@@ -173,22 +216,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # Router violations
-# Nets that the route leaves open are wired anew. A violation against a cell's own shapes, which
-# rerouting its nets did not cure, is left behind by moving the cell a few sites.
+# The nets in a violation are wired anew. Where a wire is hemmed in by a cell's own shapes, which
+# rerouting alone does not cure (an end-of-line keep-out on M2 between an OAI31xp67 and the scan
+# flop abutting it), the cells under the marker are padded by a few sites and legalized, so that
+# their neighbours make room, and the nets of every cell that moved are wired anew.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set nets [violation_items $drc_report net]
-    set cells [violation_items $drc_report inst]
-    if {![llength $nets] && ![llength $cells]} break
-    puts "top eco: violation round $round, [llength $nets] nets, [llength $cells] cells"
-    set movable {}
-    foreach name $cells {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $eco_cell_shift * [[[$inst getMaster] getSite] getWidth]}] $y
-        dict set movable $name $inst
-    }
-    dict for {name inst} [legalize $movable] {
+    set cells [violation_cells $drc_report [expr {round($eco_cell_margin * $dbu)}]]
+    if {![llength $nets] && ![dict size $cells]} break
+    puts "top eco: violation round $round, [llength $nets] nets, [dict size $cells] cells"
+    set padded [get_cells [dict keys $cells]]
+    set_placement_padding -instances $padded -left $eco_cell_shift -right $eco_cell_shift
+    set moved [legalize $cells]
+    set_placement_padding -instances $padded -left 0 -right 0
+    dict for {name inst} $moved {
         lappend nets {*}[cell_nets $inst]
     }
     route_anew [lsort -unique $nets]

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/top_views.tcl
 source flow/scripts/top_report.tcl
+source flow/scripts/top_clock_balance.tcl
 set reports $build/reports
 file mkdir $reports
 
@@ -31,6 +32,7 @@ top_stage_report 5_2_grt_routed
 # sharper edges, which no limit asks for (9,011 buffers, and setup fell to -204 ps at
 # u_sb0/ctl_snap). Slew, load and fanout are reported below and held in the route stage's report.
 global_route -start_incremental
+balance_port_registers global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -62,8 +62,33 @@ proc top_pin_arrival {pin clock scene} {
     expr {($early + $late) / 2}
 }
 
+# Registers on port paths: the first behind each input and the last ahead of each output. Ports
+# without a port budget are left out.
+proc port_registers {} {
+    global port_budget_free
+    if {![info exists ::port_register_names]} {
+        set ::port_register_names {}
+        set inputs {}
+        foreach port [all_inputs -no_clocks] {
+            if {[get_full_name $port] ni $port_budget_free} {
+                lappend inputs $port
+            }
+        }
+        set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -flat]]
+        foreach pin $pins {
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {![get_property $cell is_macro]} {
+                dict set ::port_register_names [get_full_name $cell] 1
+            }
+        }
+    }
+    return $::port_register_names
+}
+
 proc top_stage_report {stage} {
-    global build partition_instances
+    global build partition_instances port_skew_share
     set reports $build/reports
     file mkdir $reports
 
@@ -98,6 +123,26 @@ proc top_stage_report {stage} {
                 [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
             puts $summary [format "%s_%s_spread_ps %.1f" $scene $clock \
                 [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+            set period [get_property [get_clocks $clock] period]
+            set worst 0.0
+            set worst_name ""
+            set over 0
+            set count 0
+            dict for {pin time} [dict get $found $scene] {
+                set name [get_full_name [$pin instance]]
+                if {![dict exists [port_registers] $name]} continue
+                incr count
+                set offset [expr {$time - $mean}]
+                if {abs($offset) > $port_skew_share * $period} {
+                    incr over
+                }
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                    set worst_name $name
+                }
+            }
+            puts $summary [format "%s_%s_port_skew_ps %+.1f %d of %d over %.1f, %s" $scene $clock $worst $over $count \
+                [expr {$port_skew_share * $period}] $worst_name]
             foreach name $partition_instances {
                 set pin [get_pins $name/$clock]
                 set arrival [top_pin_arrival $pin $clock $scene]

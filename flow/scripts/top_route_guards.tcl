@@ -6,7 +6,9 @@
 # are reached. The ring, clock, reset and scan pins stand 0.096 um apart on the south edge under
 # the partition's own M5 obstruction, and M6 landings on neighbouring pins broke the end-of-line
 # rules (40 violations), so a band of M6 along the south edge sends the router in on M5 from
-# below.
+# below. A band of M4 does the same for wires along the edge: with the partition's shapes there
+# written as drawn, the router ran M4 inside the edge and dropped V4 vias onto the pins within
+# 33 nm of the partition's own (V4.S.1-2-3 in the deck).
 proc route_guard_boxes {} {
     global block dbu partition_instances partition_layers partition_route_inset
     set inset [expr {round($partition_route_inset * $dbu)}]
@@ -17,7 +19,9 @@ proc route_guard_boxes {} {
             lappend boxes [list $layer [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
                 [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
         }
-        lappend boxes [list M6 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $inset}]]
+        foreach layer {M4 M6} {
+            lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $inset}]]
+        }
     }
     return $boxes
 }

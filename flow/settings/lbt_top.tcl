@@ -64,10 +64,12 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.2
-# With an M8 strap of each supply every 5.4 um, any band of rows deeper than 6.2 um (a channel
+# With an M8 strap of each supply every 5.4 um, any band of rows deeper than 5.95 um (a channel
 # holds 9.8 um) is crossed by both. The M9 straps of each supply stand on its bumps, at the
 # bump pitch.
-set mesh_width(M8) 0.8
+# The stacks from M5 take the M8 strap's width on M6, where the deck allows at most 0.64 um
+# across a wire (M6.W.2), so the M8 straps stay narrower than that.
+set mesh_width(M8) 0.544
 set mesh_pitch(M8) 5.4
 set mesh_width(M9) 1.6
 set mesh_pitch(M9) 40.0
@@ -99,6 +101,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 5.0
 set hold_margin 5.0
+# Port registers are reported against 5% of the period from the mean register arrival. The
+# test inputs, held by case analysis in sign-off, and the asynchronous resets have no port budget.
+set port_skew_share 0.05
+set port_budget_free {scan_en test_mode core_rst_n ring_rst_n}
+# The tree brings port registers within this of the mean, which leaves room for the difference
+# between the estimated clock wires and the routed, extracted ones.
+set port_skew_target 20.0
 
 # Global route
 set route_adjustments {}
@@ -115,10 +124,15 @@ set partition_route_inset 0.2
 # Only ends that miss are repaired: a margin of 1 ps padded 2,263 ends that met.
 set eco_rounds 3
 set eco_hold_margin -0.01
+# Cells within this many um of a violation that rerouting leaves are padded by this many sites.
 set eco_cell_shift 4
+set eco_cell_margin 0.1
 set port_buffer BUFx2_ASAP7_75t_L
 # The SDC's 8 ps of hold uncertainty, and 10 ps more at the first flop of each top scan chain
+# and 6 ps more at the other registers behind the inputs. Setup is repaired to a margin.
 set scan_head_hold_uncertainty 18.0
+set port_hold_uncertainty 14.0
+set eco_setup_margin 8.0
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
