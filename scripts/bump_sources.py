@@ -50,10 +50,10 @@ def main():
     args = parser.parse_args()
 
     top = die_height(args.def_file)
-    lines = [BEGIN, "[power]"]
+    lines = [BEGIN, "[power.sources]"]
     for net in args.nets:
         points = feed_points(args.bumps / f"bumps_{net}.csv", args.layer, args.points, top)
-        lines.append(f"sources.{net} = [")
+        lines.append(f"{net} = [")
         for start in range(0, len(points), args.points):
             lines.append("    " + ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points[start:start + args.points]) + ",")
         lines.append("]")

@@ -127,9 +127,15 @@ what = "constant_output"
 names = ["res_tdata[113]", "res_tdata[114]", "res_tdata[115]", "res_tdata[116]", "res_tdata[117]", "res_tdata[118]", "res_tdata[119]", "res_tdata[120]", "res_tdata[121]", "res_tdata[122]", "res_tdata[123]", "res_tdata[124]", "res_tdata[125]", "res_tdata[126]", "res_tdata[127]"]
 reason = "bits 127:113 of the result stream are 0 in every packet kind, and the port keeps the stream's full 128-bit width"
 
-# Supply feed points, written by scripts/bump_sources.py from the bumps of placement; do not edit.
+# Power is taken over the workload's own slots, because the codebook load over the ring
+# ahead of them fills most of the run with the core idle
 [power]
-sources.VDD = [
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Supply feed points, written by scripts/bump_sources.py from the bumps of placement; do not edit.
+[power.sources]
+VDD = [
     ["M9", 490.28, 3.08], ["M9", 490.28, 7.08], ["M9", 490.28, 11.08], ["M9", 490.28, 15.08], ["M9", 490.28, 19.08],
     ["M9", 490.28, 43.08], ["M9", 490.28, 47.08], ["M9", 490.28, 51.08], ["M9", 490.28, 55.08], ["M9", 490.28, 59.08],
     ["M9", 490.28, 83.08], ["M9", 490.28, 87.08], ["M9", 490.28, 91.08], ["M9", 490.28, 95.08], ["M9", 490.28, 99.08],
@@ -222,7 +228,7 @@ sources.VDD = [
     ["M9", 10.28, 203.08], ["M9", 10.28, 207.08], ["M9", 10.28, 211.08], ["M9", 10.28, 215.08], ["M9", 10.28, 219.08],
     ["M9", 10.28, 243.08], ["M9", 10.28, 247.08], ["M9", 10.28, 251.08], ["M9", 10.28, 255.08], ["M9", 10.28, 258.12],
 ]
-sources.VSS = [
+VSS = [
     ["M9", 510.28, 23.08], ["M9", 510.28, 27.08], ["M9", 510.28, 31.08], ["M9", 510.28, 35.08], ["M9", 510.28, 39.08],
     ["M9", 510.28, 63.08], ["M9", 510.28, 67.08], ["M9", 510.28, 71.08], ["M9", 510.28, 75.08], ["M9", 510.28, 79.08],
     ["M9", 510.28, 103.08], ["M9", 510.28, 107.08], ["M9", 510.28, 111.08], ["M9", 510.28, 115.08], ["M9", 510.28, 119.08],
