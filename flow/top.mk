@@ -121,6 +121,13 @@ $(TOP_BUILD)/reports/5_3_route.png: $(TOP_BUILD)/reports/5_3_route.stamp
 		flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1 \
 		|| { tail -n 20 $(TOP_BUILD)/logs/picture_route.log; exit 1; }
 
+# Small picture of the final top for the README, committed with this rule as its generator
+.PHONY: top-readme-picture
+top-readme-picture: $(TOP_BUILD)/6_final.odb
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/lbt_top_routed.png PICTURE_ROUTES=1 PICTURE_WIDTH=640 \
+		$(VIEWER) flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/picture_readme.log; exit 1; }
+
 # Hand-off views: GDS, netlist, SPEF of each corner, and the constraints of each mode. ASAP7 has
 # one set of extraction rules, so the SPEF of every corner holds the same parasitics.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
