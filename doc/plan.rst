@@ -181,6 +181,10 @@ east column                  78.70 µm (15.2%)
 keep-out, north-east corner  77.44 x 77.44 µm
 ============================ ==========================
 
+The RTL is frozen at commit ``e511bf7``, with this outline. A later change to
+the RTL needs a reason from a report, a review finding or a failing test, and
+the commit that makes it names that reason.
+
 ::
 
   +-------+-----------+--+-----------+--+-----------+--+-------------+
