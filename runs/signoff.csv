@@ -1,0 +1,21 @@
+name,figure,value
+lbt_subband,bench_cycles,100809
+lbt_subband,bench_decision_latency_cycles,1068
+lbt_subband,bench_workload_beats_per_slot,460
+lbt_subband,bench_workload_cycles_per_slot,6750
+lbt_subband,bench_workload_end_ns,73829
+lbt_subband,bench_workload_slots,4
+lbt_subband,bench_workload_start_ns,54040
+lbt_subband,cell_area_um2,4692.02
+lbt_subband,core_area_um2,7861.83
+lbt_subband,die_area_um2,14091.7
+lbt_subband,excepted_endpoints,604
+lbt_subband,exceptions,8
+lbt_subband,hold_slack_ns,0.003654
+lbt_subband,max_delays_ns,0.7407
+lbt_subband,period_ns,0.7407
+lbt_subband,power_mw,33.2376
+lbt_subband,setup_slack_ns,0.032327
+lbt_subband,synth_cells,28029
+lbt_subband,timed_endpoints,25338
+lbt_subband,wire_length_um,186537
