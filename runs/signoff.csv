@@ -19,3 +19,23 @@ lbt_subband,setup_slack_ns,0.032327
 lbt_subband,synth_cells,28029
 lbt_subband,timed_endpoints,25338
 lbt_subband,wire_length_um,186537
+lbt_top,bench_cycles,100809
+lbt_top,bench_decision_latency_cycles,1068
+lbt_top,bench_workload_beats_per_slot,460
+lbt_top,bench_workload_cycles_per_slot,6750
+lbt_top,bench_workload_end_ns,73829
+lbt_top,bench_workload_slots,4
+lbt_top,bench_workload_start_ns,54040
+lbt_top,cell_area_um2,8836.85
+lbt_top,core_area_um2,131584
+lbt_top,die_area_um2,133252
+lbt_top,excepted_endpoints,356
+lbt_top,exceptions,12
+lbt_top,hold_slack_ns,0.000681
+lbt_top,max_delays_ns,5.7407
+lbt_top,period_ns,0.7407
+lbt_top,power_mw,209.706
+lbt_top,setup_slack_ns,0.025832
+lbt_top,synth_cells,33156
+lbt_top,timed_endpoints,62366
+lbt_top,wire_length_um,617625
