@@ -71,6 +71,26 @@ taps or fill. The records below the table give the cause and the fix.
      - 0
      - 8,934 (partition area excluded)
      - `Top routed`_
+   * - P3
+     - lbt_subband
+     - sign-off run S2, whole
+     - +32.3
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 4,692
+     - `Function checks and the partition sign-off`_
+   * - T4
+     - lbt_top
+     - routed, GDS, clean rebuild
+     - +8.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 8,837
+     - `Top closure`_
 
 Partition first placement
 -------------------------
@@ -165,3 +185,138 @@ abstract's obstructions reaching its pins) and 1,776 M6 width markers under the
 power grid's via stacks. The flat timing script, with both final netlists and
 each partition's parasitics on its instance, found no failing register path
 (setup +26.8 ps, hold +1.6 ps at FF).
+
+Function checks and the partition sign-off
+------------------------------------------
+
+Two faults kept the bench, coverage and mutants from passing. The ring_reset
+run failed because the ring host judged a packet lost or accepted by its own
+send time, while the ring node takes packets again only after the reset state
+has crossed into the core domain and back. The specification now says that
+the ring takes packets from the 16th ``ring_clk`` edge after ``ring_rst_n``
+rises at the pins, and that earlier packets may be lost or refused. The host
+counts edges from the release, and a write sent on exactly edge 16 must be
+accepted in every trial.
+
+The mutant check then failed with no mutant switched on. Its reading of the
+RTL writes a variable part-select as a negative-offset select
+(``x[$signed(-32*i) +: 96]``), which the simulator evaluates wrongly, so the
+ring node's held data and the COT table's released slots came out wrong and
+every run failed. Both were rewritten with fixed slices, a ``case`` on the
+word index and a loop over the eight COTs. Synthesis gives the same netlist
+for both versions, so no layout changed.
+
+The partition's clean rebuild was then signed off whole twice. The first run
+(S1) passed every check but ``record``, which failed on its own pending row
+once there was nothing left to list. With the row removed, the second run (S2)
+gave SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS lbt_subband: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ==================== ====================
+figure                         before (P2, bench    after (S2)
+                               of that time)
+============================== ==================== ====================
+bench runs passing             9 of 10              10 of 10
+line and branch coverage       not run              332 of 332, 115 of 115
+mutants caught, all            not run              28 of 30
+mutants caught, control        not run              19 of 20
+power over the workload slots  not run              33.24 mW (22.15 mW macros)
+static IR drop, VDD and VSS    not run              0.263%, 0.254% (limit 0.5%)
+setup at SS, hold at FF        +32.3 ps, +3.7 ps    +32.3 ps, +3.7 ps
+============================== ==================== ====================
+
+Power is taken over the four workload slots, from 54,040 to 73,829 ns,
+because the codebook load over the ring fills the run before them with the
+core idle. Each macro is charged 0.268 mW by its Liberty (0.139 mW of clock
+energy and 0.129 mW of leakage) and 2.5 mW by the specification's figure. The
+clock energy comes only from the cycles that the bank's clock gate passes. A
+bank is read for a quarter of each 1,024-cycle scan, one cycle in 26 over the
+window, against 3.6 mW for a clock left running, so a bank that is not read
+is at leakage. Sign-off's notes say that activity comes from a run
+without cell delays, so glitch power is left out, and that macro power rests
+on the typical views alone, so power and IR drop are estimates. The survivors
+of the mutant run are listed in the verification plan. Its DRC deck ran on 36
+of the partition's 154 windows, the sample that the sign-off command draws.
+
+Top closure
+-----------
+
+The top's whole sign-off of T3 missed on four items, and each had its own
+cause.
+
+Port skew in the west strip (49.7 ps against 37.0 ps). The strip is a region
+that keeps out every cell outside its group, so the tree builder's buffers for
+the sample registers were legalized up to 90 µm away, in the south margin, and
+whole branches of sample registers came 45 to 55 ps late. The clock tree stage
+now adds each tree buffer whose loads all lie in the strip to the strip's
+group (85 buffers) and puts it back in the middle of its loads. A balance step
+after the tree and again at global route then moves a leaf net whose port
+registers lie more than 20 ps from the mean up the tree, or delays it by a
+buffer, while that brings them nearer.
+
+Hold at the scan and port inputs (-7.6 ps at FF from ``scan_in[48]``). The
+sign-off command picks the reference register of the mean clock arrival at
+each corner apart and read these paths up to 6 ps worse than the flow. The
+ECO stage repairs the 1,089 registers behind the inputs against 14 ps of hold
+uncertainty (6 ps more than the SDC), the 16 chain heads against 18 ps, and
+setup against an 8 ps margin.
+
+Routing markers at the partitions' pins (36, and 341 in a later check). The
+abstract wrote the partition's own wire on each pin as an obstruction, which
+has no net, so the top's wire landing on the pin broke the end-of-line
+keep-out against it. The abstract now keeps shapes within 1 µm of the edge as
+drawn and cuts every obstruction back to 50 nm around the signal pins of its
+layer. With the edge as drawn, the router then ran M4 inside the partitions'
+south edge and dropped V4 vias within 33 nm of the partition's own (7
+V4.S.1-2-3 markers), so a guard band of M4 joins the M6 band there.
+
+M6 width under the power grid (1,776 M6.W.2 markers). The via stacks from the
+partitions' M5 pins take the M8 strap's width on M6, where the deck allows at
+most 0.64 µm across a wire. The M8 straps are now 0.544 µm wide.
+
+The ECO also pads the cells under a router violation by four sites and
+legalizes them, so that their neighbours make room, since rerouting alone did
+not clear an end-of-line fault on M2 between an OAI31xp67 and the scan flop
+beside it. The clean rebuild (T4) ended with no router DRC violation. Its
+first ECO round started from -67.3 ps setup and -47.2 ps hold, and the second
+reached +8.7 ps and +2.2 ps.
+
+The top's whole sign-off of T4 (S3) gave SIGNOFF PASS, with the partition's
+run S2 read by its levels check::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS lbt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ===================== ======================
+figure                           T3                    T4, sign-off S3
+================================ ===================== ======================
+setup at SS                      +1.2 ps (flow)        +25.8 ps (scan_in[3])
+hold at FF                       -7.6 ps, 13 ends      +0.7 ps (scan link in
+                                                       ``u_gather``)
+port skew, core_clk              49.7 ps               35.1 ps (limit 37.0)
+routing markers                  36                    0
+M6 width markers                 1,776                 0
+router DRC after fill            2                     0
+static IR drop, VDD and VSS      not run               1.83%, 1.72% (limit 2.5%)
+power over the workload slots    not run               209.7 mW (partitions
+                                                       199.4 mW)
+================================ ===================== ======================
+
+Hold at FF is the thinnest margin, 0.7 ps on a scan link inside the energy
+gather, and port skew keeps 1.9 ps in hand. The flat timing script on the
+same netlists read +6.5 ps setup at SS and +3.2 ps hold at FF. The IR check
+feeds each rail at its own bumps (455 points for VDD, 390 for VSS) and counts
+each partition with the 33.24 mW of its own run. Its DRC deck ran on 271 of
+the die's 1,352 windows. The top's coverage reached 720 of 720 lines and 286
+of 287 branches, and its mutant run caught 26 of 30, 18 of 20 in control.

@@ -11,54 +11,86 @@ beam scheduler.
 
 ![Routed top level](doc/images/lbt_top_routed.png)
 
-**Status: not signed off.** Both levels are routed at full size with positive
-slack at the slow and fast corners in the flow; the partition has no router DRC
-violation and the top's clean rebuild leaves two. The partition passes every layout, timing, logic and deck check of the
-sign-off command. The testbench passes nine of its ten runs; the one that
-fails (ring_reset) keeps coverage and mutants from running. The top
-level's whole sign-off still misses on hold at the scan inputs, port skew in
-the west strip, routing markers at the partitions' east pins and M6 width under
-the power grid. Every open item stands in `signoff/pending` with its figure.
+**Status: SIGNOFF PASS at both levels.** Both levels are rebuilt from RTL
+with an empty build folder, routed at full size with no router DRC violation,
+and merged to GDS. The partition (`lbt_subband`) and the top (`lbt_top`) each
+give SIGNOFF PASS in a whole sign-off run, the top's levels check reading the
+partition's run, and the project's own scripts pass on the same layouts.
+These steps were run one by one, in the order that `make signoff` runs them;
+a single `make signoff` call from a clean checkout has not been run yet. The
+RTL is frozen (see below). Figures that rest on the SRAMs' typical-only
+views, on their stated power or on the partition's abstract are estimates, as
+the sign-off command notes.
 
 ## Targets and results
 
-Figures are from commit `0303bb0` and the runs named in `runs/README.rst`.
+Figures are from the runs of commit `6367e29` named in `runs/README.rst`:
+the partition's whole sign-off S2, the top's whole sign-off S3, the flow's
+final stages P3 and T4, and the project's own checks on those layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | partition sign-off |
-| | | top +1.2 ps setup, +1.6 ps hold (FF) | top flow, final stage (T3) |
-| | | flat, both levels: +26.8 ps setup, +1.6 ps hold | flat timing script |
-| ring clock | 5.0 ns | met at both levels | same runs |
-| partition size | about 45,000 cells | 28,037 cells with 32 lanes | partition synthesis |
-| top size | about 30,000 cells | 32,462 cells | top synthesis |
+| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S2 |
+| | | top +25.8 ps setup, +0.7 ps hold (FF) | S3 |
+| | | flat, both levels: +6.5 ps setup, +3.2 ps hold (FF) | flat timing script on T4 |
+| ring clock | 5.0 ns | met at both levels | S2, S3 |
+| scan shift | 100 MHz | met at both levels; 64 chains shift through | S2, S3, scan shift script |
+| port skew at port registers | 5% of the period (37.0 ps) | partition 10.9 ps, top 35.1 ps (TT) | S2, S3 |
+| partition size | about 45,000 cells | 28,029 cells with 32 lanes | partition synthesis |
+| top size | about 30,000 cells | 33,162 cells | top synthesis |
 | SRAM macros | 24 to 48, release shapes only | 48, eight per partition | floorplan |
-| partition utilization | 63% at start | 63.4% placed, 66% final | partition flow (P2) |
-| outline | width twice the height | 516.24 x 258.12 µm | top floorplan check |
+| partition utilization | 63% at start | 62.5% after scan, 63.5% placed | partition floorplan check |
+| outline | width twice the height | 516.24 x 258.12 µm (133,252 µm²) | top floorplan check |
 | channels between partitions | at most 12 µm | 11.98 µm | top floorplan check |
 | keep-out | no cells, no M1 to M5 wiring | empty, blocked on M1 to M5 | top floorplan and routing checks |
-| SLVT share | at most 25% | 16% partition, 4% top | floorplan checks |
-| decision latency | at most 1,150 cycles | 1,068 cycles | testbench, seven runs |
-| static IR drop | 0.5% partition, 2.5% top | not measured (top estimate 1.34% at placement) | open |
-| router DRC, DRC deck, LVS | clean | partition clean; top 36 routing and 1,776 M6 width markers | sign-off runs |
+| SLVT share | at most 25% | 14.5% partition, 6.3% top | floorplan checks |
+| decision latency | at most 1,150 cycles | 1,068 cycles | testbench, S2 and S3 |
+| power over the workload | not bounded | partition 33.24 mW, of which macros 22.15 mW; top 209.7 mW, of which the six partitions 199.4 mW | S2, S3 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.263%; top 1.83% VDD, 1.72% VSS, fed at the bumps | S2, S3 |
+| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S2, S3 |
+| mutants caught | all at least 85%, control at least 70% | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S2, S3 |
+| router DRC, DRC deck, LVS | clean | partition clean; top clean | S2, S3 |
 
 ## Closed and open
 
-Closed at the partition level by the sign-off command: lock, design, size,
-structure, equivalence, RTL match, crossings, placement, macros, grid,
-routing, parasitics, corners, slack, clocks, electrical, constraints,
-exceptions, DRC and LVS. Closed by the project's own checks at both levels:
-equivalence of the final netlist with the RTL, scan shift through all 64
-chains, four-state reset, floorplan and routing targets.
+Closed by the sign-off command at both levels, in its whole runs S2 and S3:
+lock, design, size, structure, bench, coverage, mutants, gate-level
+simulation, equivalence, RTL match, crossings, placement, macros, grid,
+routing, parasitics, corners, slack, clocks, electrical, constraints, SDC,
+exceptions, power, IR drop, DRC and LVS, and at the top the levels check and
+the decision latency goal. Closed by the project's own checks on the same
+layouts: equivalence of each final netlist with the RTL, scan shift through
+all 64 chains, four-state reset, the floorplan, scan and routing targets, and
+flat timing across the hierarchy (+6.5 ps setup at SS, +3.2 ps hold at FF).
+`signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending`:
+Open, or thin:
 
-- testbench run ring_reset, and with it coverage and mutants, which also
-  report that the RTL as Yosys reads it fails the acceptance run;
-- gate-level simulation, power and IR drop, not yet run since the bench passes
-  its load runs;
-- top: hold at the scan inputs, port skew, routing markers, M6 width, and the
-  levels check that waits for the partition's whole run.
+- The top's hold margin is 0.7 ps at FF, on a scan link in the energy gather
+  (`u_gather.mant_1[146]` to `u_gather.mant_0[144]`), and its port skew is
+  35.1 ps against 37.0 ps at the sample registers in the west strip. Both
+  pass, with little room for a change of layout.
+- One `make signoff` call from a clean checkout has not been run; the same
+  steps were run one by one.
+- One branch of the top is not reached: the choice of the older buffer when
+  both snapshot buffers are full (`scan_pick`), as the verification plan
+  explains. Mutant survivors are listed there too.
+- The DRC deck runs on a sample of windows that the sign-off command draws
+  (271 of 1,352 at the top, 36 of 154 in the partition).
+- Power and IR drop rest on the SRAMs' stated 2.5 mW and typical views, and
+  activity from a run without cell delays, so they are estimates.
+- The partition's sign-off report gives a utilization of 113.6%. It counts
+  the macros' area against a core of 132.35 x 59.4 µm that leaves out the
+  macro band. The floorplan check reads 63.5% placed.
+
+## RTL freeze
+
+The RTL is frozen at commit `e511bf7`. The die outline fixed with it is
+516.24 x 258.12 µm (133,252 µm²), derived in `doc/plan.rst` from the
+synthesized partition at 63% utilization, 12 µm channels, the 10 µm west
+strip, the 78.70 µm east column and the 77.44 x 77.44 µm keep-out. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. CI runs coverage from the freeze on.
 
 ## Building
 
@@ -75,9 +107,14 @@ the repository.
 | `make top` | top level from RTL to GDS, with the partition's abstract |
 | `make LEVEL=lbt_subband handoff` and `make top-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make LEVEL=<level> checks` | equivalence, scan shift and four-state simulations |
+| `make top-flat` | flat timing of both final netlists with each partition's parasitics, both modes, SS and FF |
+| `make top-readme-picture` | the picture above, from the final top |
 | `make signoff` | both levels from a clean checkout, then the sign-off command on each |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
+On a clean clone of commit `6367e29` with an empty `HOME`, `.ci/run` ended
+with `15 passed, 0 failed` after 87 minutes, with the top's sign-off running
+beside it on the same machine.
 
 ## Documents
 
