@@ -160,6 +160,13 @@ $(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/9_final.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Picture of the routed partition for the run records, committed with this rule as its generator
+.PHONY: doc-picture
+doc-picture: $(BUILD)/9_final.odb
+	PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=doc/images/$(LEVEL)_routed.png PICTURE_ROUTES=1 PICTURE_WIDTH=400 \
+		$(VIEWER) flow/scripts/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1; }
+
 # Checks on the placed level
 check: $(BUILD)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/5_place.def \

@@ -206,6 +206,9 @@ every run failed. Both were rewritten with fixed slices, a ``case`` on the
 word index and a loop over the eight COTs. Synthesis gives the same netlist
 for both versions, so no layout changed.
 
+.. image:: ../doc/images/lbt_subband_routed.png
+   :alt: Routed partition (P3), macro band along the north edge
+
 The partition's clean rebuild was then signed off whole twice. The first run
 (S1) passed every check but ``record``, which failed on its own pending row
 once there was nothing left to list. With the row removed, the second run (S2)
@@ -286,6 +289,9 @@ not clear an end-of-line fault on M2 between an OAI31xp67 and the scan flop
 beside it. The clean rebuild (T4) ended with no router DRC violation. Its
 first ECO round started from -67.3 ps setup and -47.2 ps hold, and the second
 reached +8.7 ps and +2.2 ps.
+
+.. image:: ../doc/images/lbt_top_routed.png
+   :alt: Routed top (T4)
 
 The top's whole sign-off of T4 (S3) gave SIGNOFF PASS, with the partition's
 run S2 read by its levels check::
