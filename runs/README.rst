@@ -326,3 +326,16 @@ feeds each rail at its own bumps (455 points for VDD, 390 for VSS) and counts
 each partition with the 33.24 mW of its own run. Its DRC deck ran on 271 of
 the die's 1,352 windows. The top's coverage reached 720 of 720 lines and 286
 of 287 branches, and its mutant run caught 26 of 30, 18 of 20 in control.
+
+Flow gate on a stale pending row
+--------------------------------
+
+The flow's slack gate (``scripts/flow_slack.py``) now fails on a pending row
+of its own kind that nothing fails under, as the sign-off command does, so
+that the list cannot keep an item that is closed. It was seen to fail once on
+T4 with a probe row for the top's router DRC, which T4 does not have::
+
+    FAIL nothing fails under the pending row flow-lbt_top-router_drc at 6_final: remove the row
+    lbt_top at 6_final: 8 slack figures, 0 failing, 0 listed as pending, 1 stale pending rows
+
+and passed again with the row taken out.
