@@ -339,3 +339,19 @@ T4 with a probe row for the top's router DRC, which T4 does not have::
     lbt_top at 6_final: 8 slack figures, 0 failing, 0 listed as pending, 1 stale pending rows
 
 and passed again with the row taken out.
+
+Own checks on bad inputs
+------------------------
+
+The scan shift and four-state simulations were each run once on an input
+broken on purpose, on the final partition of P3, and failed as they should:
+
+- scan shift, with the scan input of one flop in the final netlist tied to 0
+  in a copy: ``scan shift: 7 passed, 1 failed``, exit status 2;
+- four-state, with a copy of the projection engine in which ``eng_valid``
+  keeps its value in reset instead of clearing: ``four-state: 3 of 400 core
+  cycles and 0 of 400 ring cycles with an unknown control output``, exit
+  status 2.
+
+Both passed again on the real inputs (8 chains shifted through, no unknown
+control output).
