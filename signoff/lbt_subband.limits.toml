@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: 45,000 cells per partition; the ceiling is twice that.
-cells = 90000
+# Planned size: first estimated at 45,000 cells per partition, corrected at the
+# first synthesis to 28,000 cells with 32 covariance lanes, the largest accepted
+# count. The ceiling is twice the corrected figure.
+cells = 56000
 
 [limits]
 # 3% static drop per rail, shared out: 0.5% in the partition, 2.5% at the top.

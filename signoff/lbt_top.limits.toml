@@ -65,3 +65,16 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_max_decision_latency_cycles"
 max = 1150
+
+# Outline fixed at RTL freeze: a rectangle, width twice the height,
+# 516.24 x 258.12 um, from the partitions at 63% utilization, 12 um channels,
+# the west strip, the east column and the north-east keep-out.
+[[goal]]
+figure = "die_area_um2"
+max = 133252
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
