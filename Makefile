@@ -28,10 +28,12 @@ help:
 	@echo "make cts|grt|route|final       clock tree, global route, detailed route, fill and checks"
 	@echo "make gds                       GDS of the final layout"
 	@echo "make picture                   layout pictures of the placed and the routed level"
+	@echo "make macro-picture|congestion-picture  document pictures of the partition under doc/images"
 	@echo "make abstract                  LEF and timing views of the routed level"
 	@echo "make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC under $(BUILD)/handoff"
 	@echo "make check                     floorplan and scan targets on the placed DEF"
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
+	@echo "make vt-check                  SLVT share of both final netlists and of the die"
 
 setup: $(KIT)
 synth: $(BUILD)/1_synth.v
@@ -57,6 +59,9 @@ build/kit.stamp: FORCE
 
 $(KIT): build/kit.stamp
 	$(PYTHON) flow/setup/kit.py --out build/kit
+
+# The top's stages are in flow/top.mk, so the stage rules below stand for the partition alone.
+ifneq ($(LEVEL),lbt_top)
 
 # Synthesis
 $(BUILD)/1_synth.stamp: FORCE | $(KIT)
@@ -160,12 +165,30 @@ $(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/9_final.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+endif
+
 # Picture of the routed partition for the run records, committed with this rule as its generator
 .PHONY: doc-picture
 doc-picture: $(BUILD)/9_final.odb
 	PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=doc/images/$(LEVEL)_routed.png PICTURE_ROUTES=1 PICTURE_WIDTH=400 \
 		$(VIEWER) flow/scripts/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1; }
+
+# Pictures of the partition for the documents, committed with these rules as their generators. The
+# viewer's images are cut to a palette to keep them small.
+.PHONY: macro-picture congestion-picture
+macro-picture: $(BUILD)/9_final.odb
+	PICTURE_DEF=$(BUILD)/9_final.def PICTURE_PNG=doc/images/$(LEVEL)_macros.png PICTURE_WIDTH=1000 \
+		$(VIEWER) flow/scripts/macro_picture.tcl > $(BUILD)/logs/picture_macros.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/logs/picture_macros.log; exit 1; }
+	magick doc/images/$(LEVEL)_macros.png -colors 64 PNG8:doc/images/$(LEVEL)_macros.png
+
+# The global-route DEF keeps no routes, so the picture's script routes it again in the viewer.
+congestion-picture: $(BUILD)/7_grt.odb
+	LEVEL=$(LEVEL) PICTURE_DEF=$(BUILD)/7_grt.def PICTURE_PNG=doc/images/$(LEVEL)_congestion.png PICTURE_WIDTH=1000 \
+		$(VIEWER) flow/scripts/congestion_picture.tcl > $(BUILD)/logs/picture_congestion.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/logs/picture_congestion.log; exit 1; }
+	magick doc/images/$(LEVEL)_congestion.png -colors 128 PNG8:doc/images/$(LEVEL)_congestion.png
 
 # Checks on the placed level
 check: $(BUILD)/5_place.odb
@@ -193,3 +216,12 @@ ci:
 
 signoff:
 	bash scripts/signoff_all.sh
+
+# SLVT share of the final netlists, per level and over the die. The netlists are read as they
+# stand and never made from here, so that this target cannot start a build.
+VT_PARTITION_NETLIST ?= build/lbt_subband/9_final.v
+VT_TOP_NETLIST ?= build/lbt_top/6_final.v
+
+.PHONY: vt-check
+vt-check:
+	$(PYTHON) scripts/check_vt.py --partition $(VT_PARTITION_NETLIST) --top $(VT_TOP_NETLIST) --kit build/kit

@@ -1,5 +1,6 @@
 # Top level stages, included by the Makefile: make top, or top-synth|top-floorplan|top-scan|top-pdn|top-place,
-# top-cts|top-grt|top-route|top-eco|top-final, top-gds|top-picture|top-handoff|top-flat, and the checks
+# top-cts|top-grt|top-route|top-eco|top-final, top-gds|top-picture|top-handoff|top-flat, the document
+# pictures top-readme-picture|top-floorplan-picture|top-congestion-picture, and the checks
 # top-check|top-route-check, and top-bumps for sign-off's supply feed points
 #
 # The partition enters as its abstract (make abstract), so every top stage also stamps the
@@ -127,6 +128,22 @@ top-readme-picture: $(TOP_BUILD)/6_final.odb
 	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/lbt_top_routed.png PICTURE_ROUTES=1 PICTURE_WIDTH=640 \
 		$(VIEWER) flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1 \
 		|| { tail -n 20 $(TOP_BUILD)/logs/picture_readme.log; exit 1; }
+
+# Floorplan and congestion pictures of the top for the documents, committed with these rules as
+# their generators. The global-route DEF keeps no routes, so the congestion picture's script
+# routes it again in the viewer.
+.PHONY: top-floorplan-picture top-congestion-picture
+top-floorplan-picture: $(TOP_BUILD)/6_final.odb
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/$(TOP)_floorplan.png PICTURE_WIDTH=1200 \
+		$(VIEWER) flow/scripts/top_floorplan_picture.tcl > $(TOP_BUILD)/logs/picture_floorplan.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/picture_floorplan.log; exit 1; }
+	magick doc/images/$(TOP)_floorplan.png -colors 64 PNG8:doc/images/$(TOP)_floorplan.png
+
+top-congestion-picture: $(TOP_BUILD)/5_2_grt.odb
+	LEVEL=$(TOP) PICTURE_DEF=$(TOP_BUILD)/5_2_grt.def PICTURE_PNG=doc/images/$(TOP)_congestion.png PICTURE_WIDTH=1200 \
+		$(VIEWER) flow/scripts/congestion_picture.tcl > $(TOP_BUILD)/logs/picture_congestion.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/picture_congestion.log; exit 1; }
+	magick doc/images/$(TOP)_congestion.png -colors 128 PNG8:doc/images/$(TOP)_congestion.png
 
 # Hand-off views: GDS, netlist, SPEF of each corner, and the constraints of each mode. ASAP7 has
 # one set of extraction rules, so the SPEF of every corner holds the same parasitics.
