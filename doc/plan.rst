@@ -185,18 +185,99 @@ The RTL is frozen at commit ``e511bf7``, with this outline. A later change to
 the RTL needs a reason from a report, a review finding or a failing test, and
 the commit that makes it names that reason.
 
+As built. The drawing and the tables below are measured in the top's final DEF
+of the clean rebuild T4 (``build/lbt_top/6_final.def``). The die area, the
+partition instances, the ``west_strip`` region and the keep-out blockages are
+the same there as in the floorplan and placement DEFs. Each partition origin is
+put on the 0.048 µm pitch of M4 and M5, so the west strip and the channels come
+out a little narrower than 10 and 12 µm, and the east column a little wider
+than derived above.
+
 ::
 
-  +-------+-----------+--+-----------+--+-----------+--+-------------+
-  |       |  u_sb0    |ch|  u_sb1    |ch|  u_sb2    |  |  keep-out   |
-  | west  | SRAM band along the north edge of each    |  |             |
-  | strip |           |  |           |  |           |  +-------------+
-  | sample+-----------+--+-----------+--+-----------+  |  top logic  |
-  | regs, |               channel, 12 um              |  | gather,     |
-  | slot  +-----------+--+-----------+--+-----------+  | compare,    |
-  | ctrl  |  u_sb3    |ch|  u_sb4    |ch|  u_sb5    |  | COT, stream |
-  +-------+-----------+--+-----------+--+-----------+--+-------------+
-   west: channelizer      south: ring, scan, clocks     east: scheduler
+  +--+------------+--+------------+--+------------+-+------------+
+  |  |   u_sb0    |  |   u_sb1    |  |   u_sb2    | |  keep-out  |
+  |  |            |  |            |  |            | |  77 x 77   |
+  |  | SRAM band along the north edge of each     | |            |
+  |w |            |  |            |  |            | +------------+
+  |e +------------+  +------------+  +------------+ |            |
+  |s |             channels, 12 um                | |    east    |
+  |t +------------+  +------------+  +------------+ |   column   |
+  |  |   u_sb3    |  |   u_sb4    |  |   u_sb5    | |            |
+  |s |            |  |            |  |            | |    COT,    |
+  |t |            |  |            |  |            | |   result   |
+  |r |            |  |            |  |            | |  FIFO and  |
+  |i +------------+--+------------+--+------------+ |   stream   |
+  |p |      south band, 29 um of rows: threshold  | |            |
+  |  |      compare, slot controller, ring head   | |            |
+  +--+--------------------------------------------+-+------------+
+   west: channelizer     south: ring, scan, clocks     east: scheduler
+
+.. image:: images/lbt_top_floorplan.png
+   :alt: Top floorplan of T4 with the partitions and the top's regions, drawn by make top-floorplan-picture
+
+The partitions are 134.51 x 104.76 µm each and stand in two rows of three.
+
+======== ==================== ========
+instance origin (µm)          row
+======== ==================== ========
+u_sb0    9.984, 148.320       north
+u_sb1    156.480, 148.320     north
+u_sb2    302.976, 148.320     north
+u_sb3    9.984, 31.584        south
+u_sb4    156.480, 31.584      south
+u_sb5    302.976, 31.584      south
+======== ==================== ========
+
+The top's own cells stand in the regions around them.
+
+============= ================================== ================= ==============================================
+region        extent (µm)                        size (µm)         what it holds
+============= ================================== ================= ==============================================
+west strip    x 0 to 9.98, the full height       9.98 x 258.12     the 775 sample registers and their hold buffers
+south band    x 9.98 to 437.49, y 0 to 31.58     427.51 x 31.58    threshold compare, slot controller, ring head,
+                                                                   the top's registers, reset synchronizers and
+                                                                   the clock roots
+channels      between the three columns and      11.98 wide,       repeaters and hold buffers, parts of the
+              between the two rows               11.98 high        energy gather and the result FIFO
+east column   x 437.49 to 516.24, the full       78.75 x 258.12    COT bookkeeping, result FIFO and stream, part
+              height                             (15.3%)           of the energy gather, below the keep-out
+keep-out      x 438.80 to 516.24,                77.44 x 77.44     nothing (a placement blockage and obstructions
+              y 180.68 to 258.12                                   on M1 to M5)
+north margin  y 253.08 to 258.12, over the       5.04 deep         no rows, because it is too shallow for an M8
+              partitions                                           strap of each supply
+============= ================================== ================= ==============================================
+
+The extents run to the partition edges. Rows and cells stop at the 1.08 µm
+halo around each partition and at the 1.08 µm core margin, so the placement
+region ``west_strip`` spans x 1.08 to 8.90, the south band has 29.42 µm of rows
+and the channels 9.82 µm. The keep-out starts 1.31 µm east of ``u_sb2`` and
+``u_sb5``, outside their halo.
+
+Cells by region in the final DEF. A cell is counted in the region that holds
+its centre, with the boundaries at the halo edges, and the north margin is
+counted with the channels. Taps and fillers are left out, and the region areas
+are those of the placement report (the core outside the halos, without the
+keep-out). The hold and repeater cells are those that timing repair inserted
+for hold and by rebuffering. Synthesis leaves many cells of the units without
+a unit name, so the units are listed by their largest named groups only.
+
+=========== ======== ======= ============= =============== ==========================================
+region      area µm² cells   cell area     hold and        largest named groups
+                             (share)       repeater cells
+=========== ======== ======= ============= =============== ==========================================
+west strip  2,003    3,944   574 (28.7%)   3,070           ``u_sample_pipe`` 775
+south band  12,643   26,075  4,887 (38.7%) 7,061           ``u_threshold`` 8,103, ``u_cot`` 502,
+                                                           ``u_slot_ctrl`` 225, ``u_ring_head`` 206
+channels    9,656    13,509  1,817 (18.8%) 5,896           ``u_gather`` 1,052, ``u_result_fifo`` 1,021,
+                                                           ``u_threshold`` 410
+east column 13,608   9,774   1,559 (11.5%) 2,341           ``u_cot`` 1,328, ``u_result_fifo`` 872,
+                                                           ``u_gather`` 310
+=========== ======== ======= ============= =============== ==========================================
+
+Of the south band's cells, 25,259 sit east of x = 150 µm, under ``u_sb4`` and
+``u_sb5`` and next to the south pins, and the band's west end under ``u_sb3``
+is nearly empty.
 
 Inside a partition, the eight macros stand in one band flush with the north
 edge, so that no short rows are left. Their pins are on their left edges (M4),
@@ -208,6 +289,9 @@ west half next to the sample pins. Partition pins: samples and control on the
 west edge, energies on the east edge, ring, clocks, resets and scan on the
 south edge. A partition routes on M1 to M5, and its supply pins are its M5
 straps.
+
+.. image:: images/lbt_subband_macros.png
+   :alt: Partition of P3 with its eight macros by bank, low for bits 63:0 and high for bits 95:64, drawn by make macro-picture
 
 At the top, the sample registers stand in the west strip next to their pins,
 the north row's sub-bands in the north half. Nets between partitions run on M6
