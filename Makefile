@@ -5,7 +5,12 @@ BUILD := build/$(LEVEL)
 PYTHON ?= python3
 KIT := build/kit/kit.tcl
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v .sdc $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_TEXT := $(addprefix $(HANDOFF)/$(LEVEL),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+HANDOFF_VIEWS := $(HANDOFF_TEXT) $(addprefix $(HANDOFF)/$(LEVEL),.gds .def .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/reports/handoff_$(mode).txt)
 
 include tools/tools.mk
 include flow/settings/$(LEVEL).mk
@@ -29,7 +34,8 @@ help:
 	@echo "make gds                       GDS of the final layout"
 	@echo "make picture                   layout pictures of the placed and the routed level"
 	@echo "make abstract                  LEF and timing views of the routed level"
-	@echo "make handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC under $(BUILD)/handoff"
+	@echo "make handoff                   GDS, DEF, LEF, Liberty, netlist, SPEF and SDC under $(BUILD)/handoff"
+	@echo "make handoff-update            the text views of make handoff, copied to handoff/ for commit"
 	@echo "make check                     floorplan and scan targets on the placed DEF"
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
 
@@ -46,7 +52,7 @@ final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 picture: $(BUILD)/reports/5_place.png $(BUILD)/reports/9_final.png
 abstract: $(foreach corner,SS TT FF,$(BUILD)/abstract/$(LEVEL)_$(corner).lib)
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 # Technology kit
 KIT_SOURCES := $(foreach name,fakeram_256x64 fakeram7_256x32,\
@@ -136,29 +142,75 @@ $(foreach corner,SS TT FF,$(eval $(call view,$(corner))))
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL)_SS.lib ;
 
 # Hand-off views of the final layout. ASAP7 has one set of extraction rules, so the SPEF of
-# every corner holds the same parasitics.
-$(BUILD)/handoff.stamp: FORCE | $(ABSTRACT_INPUTS)
-	@$(STAMP) $@ --text "$(PNR)" --text "$(PNR_VERSION)" flow/scripts/handoff.tcl $(SESSION) $(SETTINGS) $(SDC) $(KIT) $(ABSTRACT_INPUTS)
-
-$(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).sdc &: $(BUILD)/handoff.stamp
-	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/9_final.odb FLOW_SPEF=$(BUILD)/9_final.spef FLOW_OUT=$(HANDOFF) $(call TIMED,handoff) \
-		$(PNR) flow/scripts/handoff.tcl > $(BUILD)/logs/handoff.log 2>&1 || { tail -n 40 $(BUILD)/logs/handoff.log; exit 1; }
+# every corner holds the same parasitics. The text views carry a header and are committed under
+# handoff/ by make handoff-update; sign-off compares them with the ones built here.
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_TARGET := make LEVEL=$(LEVEL) handoff
+HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header --level $(LEVEL) --target "$(HANDOFF_TARGET)"
 
 $(HANDOFF)/$(LEVEL).gds: $(BUILD)/9_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/%.lef: $(BUILD)/abstract/%.lef
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/%.lib: $(BUILD)/abstract/%.lib
+$(HANDOFF)/$(LEVEL).def: $(BUILD)/9_final.def
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/9_final.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+$(HANDOFF)/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL).lef scripts/handoff_views.py
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_HEADER) --origin flow/scripts/abstract.tcl --out $@ $<
+
+$(HANDOFF)/$(LEVEL)_%.lib: $(BUILD)/abstract/$(LEVEL)_%.lib scripts/handoff_views.py
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_HEADER) --origin flow/scripts/abstract.tcl --corner $* --out $@ $<
+
+# Constraints of each mode and corner, written from the sign-off SDC on the final layout, and the
+# slack under each SDC in sessions of their own. The functional session at SS writes the netlist.
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(2).stamp: FORCE | $(ABSTRACT_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/handoff.tcl $$(SESSION) $$(SETTINGS) $$(SDC) $$(KIT) $(ABSTRACT_INPUTS)
+
+$(HANDOFF_WORK)/$(LEVEL)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2)_signoff.txt $(if $(filter func_SS,$(1)_$(2)),$(HANDOFF)/$(LEVEL).v) &: \
+		$(HANDOFF_WORK)/$(1)_$(2).stamp
+	@mkdir -p $(HANDOFF)
+	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/9_final.odb FLOW_SPEF=$(BUILD)/9_final.spef SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) \
+		HANDOFF_SDC=constraints/$(LEVEL).sdc HANDOFF_WRITE=$(HANDOFF_WORK)/$(LEVEL)_$(1)_$(2).sdc \
+		HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)_$(2)_signoff.txt $(if $(filter func_SS,$(1)_$(2)),HANDOFF_NETLIST=$(HANDOFF)/$(LEVEL).v) \
+		$$(call TIMED,handoff_$(1)_$(2)) $$(PNR) flow/scripts/handoff.tcl > $(BUILD)/logs/handoff_$(1)_$(2).log 2>&1 \
+		|| { tail -n 40 $(BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF)/$(LEVEL)_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(LEVEL)_$(1)_$(2).sdc scripts/handoff_views.py
+	$$(HANDOFF_HEADER) --origin "constraints/$(LEVEL).sdc by flow/scripts/handoff.tcl" --mode $(1) --corner $(2) --out $$@ $$<
+
+$(HANDOFF_WORK)/$(1)_$(2)_handoff.txt: $(HANDOFF)/$(LEVEL)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).stamp
+	LEVEL=$(LEVEL) FLOW_IN=$(BUILD)/9_final.odb FLOW_SPEF=$(BUILD)/9_final.spef SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) \
+		HANDOFF_SDC=$$< HANDOFF_SLACK=$$@ $$(call TIMED,handoff_check_$(1)_$(2)) $$(PNR) flow/scripts/handoff.tcl \
+		> $(BUILD)/logs/handoff_check_$(1)_$(2).log 2>&1 || { tail -n 40 $(BUILD)/logs/handoff_check_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+define handoff_check
+$(BUILD)/reports/handoff_$(1).txt: scripts/handoff_views.py \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner)_signoff.txt $(HANDOFF_WORK)/$(1)_$(corner)_handoff.txt)
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/handoff_views.py compare --out $$@ \
+		--signoff $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner)_signoff.txt) \
+		--handoff $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)_$(corner)_handoff.txt)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check,$(mode))))
+
+# Committed copies of the text views
+.PHONY: handoff-update
+handoff-update: handoff
+	@mkdir -p handoff
+	cp $(HANDOFF_TEXT) handoff/
 
 # Picture of the routed partition for the run records, committed with this rule as its generator
 .PHONY: doc-picture

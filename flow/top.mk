@@ -128,18 +128,27 @@ top-readme-picture: $(TOP_BUILD)/6_final.odb
 		$(VIEWER) flow/scripts/top_picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1 \
 		|| { tail -n 20 $(TOP_BUILD)/logs/picture_readme.log; exit 1; }
 
-# Hand-off views: GDS, netlist, SPEF of each corner, and the constraints of each mode. ASAP7 has
-# one set of extraction rules, so the SPEF of every corner holds the same parasitics.
+# Hand-off views: GDS, DEF, netlist, SPEF of each corner, and the constraints of each mode and
+# corner, as for the partition. ASAP7 has one set of extraction rules, so the SPEF of every corner
+# holds the same parasitics. make top-handoff-update copies the constraints to handoff/.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_WORK := $(TOP_BUILD)/handoff_work
 TOP_MODES := func shift
-TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF)/$(TOP),.gds .v $(foreach corner,SS TT FF,_$(corner).spef) \
-	$(foreach mode,$(TOP_MODES),_$(mode).sdc))
+TOP_CORNERS := SS TT FF
+TOP_HANDOFF_TEXT := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF_TEXT) $(addprefix $(TOP_HANDOFF)/$(TOP),.gds .def .v $(foreach corner,$(TOP_CORNERS),_$(corner).spef))
+TOP_HANDOFF_CHECKS := $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/handoff_$(mode).txt)
+TOP_HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header --level $(TOP) --target "make top-handoff"
 
-.PHONY: top-gds top-handoff
+.PHONY: top-gds top-handoff top-handoff-update
 top-gds: $(TOP_BUILD)/6_final.gds
-top-handoff: $(TOP_HANDOFF_VIEWS)
+top-handoff: $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_CHECKS)
 
 $(TOP_HANDOFF)/$(TOP).gds: $(TOP_BUILD)/6_final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+$(TOP_HANDOFF)/$(TOP).def: $(TOP_BUILD)/6_final.def
 	@mkdir -p $(TOP_HANDOFF)
 	cp $< $@
 
@@ -147,20 +156,46 @@ $(TOP_HANDOFF)/$(TOP)_%.spef: $(TOP_BUILD)/6_final.spef
 	@mkdir -p $(TOP_HANDOFF)
 	cp $< $@
 
-define top_handoff_mode
-$(TOP_HANDOFF)/$(TOP)_$(1).stamp: FORCE | $(TOP_BUILD)/6_final.odb
-	@mkdir -p $(TOP_HANDOFF)
-	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/top_handoff.tcl $$(SESSION) $$(TOP_SETTINGS) \
-		$$(TOP_SDC) $$(KIT) $$(TOP_VIEWS) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+define top_handoff_sdc
+$(TOP_HANDOFF_WORK)/$(1)_$(2).stamp: FORCE | $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_HANDOFF_WORK)
+	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" flow/scripts/handoff.tcl $$(SESSION) $$(TOP_SETTINGS) \
+		$$(TOP_SDC) $$(KIT) $$(TOP_VIEWS) $(PARTITION_ABSTRACT)/lbt_subband_TT.lib $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 
-$(TOP_HANDOFF)/$(TOP)_$(1).sdc: $(TOP_HANDOFF)/$(TOP)_$(1).stamp
-	LEVEL=$(TOP) FLOW_IN=$(TOP_BUILD)/6_final.odb FLOW_SPEF=$(TOP_BUILD)/6_final.spef FLOW_OUT=$(TOP_HANDOFF) \
-		SIGNOFF_MODE=$(1) $$(call TOP_TIMED,handoff_$(1)) $$(PNR) flow/scripts/top_handoff.tcl \
-		> $(TOP_BUILD)/logs/handoff_$(1).log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/handoff_$(1).log; exit 1; }
+$(TOP_HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc $(TOP_HANDOFF_WORK)/$(1)_$(2)_signoff.txt $(if $(filter func_SS,$(1)_$(2)),$(TOP_HANDOFF)/$(TOP).v) &: \
+		$(TOP_HANDOFF_WORK)/$(1)_$(2).stamp
+	@mkdir -p $(TOP_HANDOFF)
+	LEVEL=$(TOP) FLOW_IN=$(TOP_BUILD)/6_final.odb FLOW_SPEF=$(TOP_BUILD)/6_final.spef SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) \
+		HANDOFF_SDC=constraints/$(TOP).sdc HANDOFF_WRITE=$(TOP_HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc \
+		HANDOFF_SLACK=$(TOP_HANDOFF_WORK)/$(1)_$(2)_signoff.txt $(if $(filter func_SS,$(1)_$(2)),HANDOFF_NETLIST=$(TOP_HANDOFF)/$(TOP).v) \
+		$$(call TOP_TIMED,handoff_$(1)_$(2)) $$(PNR) flow/scripts/handoff.tcl > $(TOP_BUILD)/logs/handoff_$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
+
+$(TOP_HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(TOP_HANDOFF_WORK)/$(TOP)_$(1)_$(2).sdc scripts/handoff_views.py
+	$$(TOP_HANDOFF_HEADER) --origin "constraints/$(TOP).sdc by flow/scripts/handoff.tcl" --mode $(1) --corner $(2) --out $$@ $$<
+
+$(TOP_HANDOFF_WORK)/$(1)_$(2)_handoff.txt: $(TOP_HANDOFF)/$(TOP)_$(1)_$(2).sdc $(TOP_HANDOFF_WORK)/$(1)_$(2).stamp
+	LEVEL=$(TOP) FLOW_IN=$(TOP_BUILD)/6_final.odb FLOW_SPEF=$(TOP_BUILD)/6_final.spef SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) \
+		HANDOFF_SDC=$$< HANDOFF_SLACK=$$@ $$(call TOP_TIMED,handoff_check_$(1)_$(2)) $$(PNR) flow/scripts/handoff.tcl \
+		> $(TOP_BUILD)/logs/handoff_check_$(1)_$(2).log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/handoff_check_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach mode,$(TOP_MODES),$(eval $(call top_handoff_mode,$(mode))))
-$(TOP_HANDOFF)/$(TOP).v: $(TOP_HANDOFF)/$(TOP)_func.sdc ;
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_handoff_sdc,$(mode),$(corner)))))
+
+define top_handoff_check
+$(TOP_BUILD)/reports/handoff_$(1).txt: scripts/handoff_views.py \
+		$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF_WORK)/$(1)_$(corner)_signoff.txt $(TOP_HANDOFF_WORK)/$(1)_$(corner)_handoff.txt)
+	@mkdir -p $(TOP_BUILD)/reports
+	$(PYTHON) scripts/handoff_views.py compare --out $$@ \
+		--signoff $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF_WORK)/$(1)_$(corner)_signoff.txt) \
+		--handoff $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF_WORK)/$(1)_$(corner)_handoff.txt)
+endef
+
+$(foreach mode,$(TOP_MODES),$(eval $(call top_handoff_check,$(mode))))
+
+top-handoff-update: top-handoff
+	@mkdir -p handoff
+	cp $(TOP_HANDOFF_TEXT) handoff/
 
 # Flat timing across the hierarchy: the top's and the partition's final netlists and SPEF, one
 # session for each mode. The partition's files are read as they stand and never made from here,

@@ -100,3 +100,16 @@ reason = "read data are held in the core domain from before the acknowledge togg
 what = "unread_input"
 names = ["test_mode"]
 reason = "the port keeps the partition's pins equal to the top's; the partition's clock gates take scan_en as their test enable, so nothing inside reads test_mode"
+
+# Hand-off views, committed under handoff/ by make handoff-update
+[[rebuilt]]
+committed = "handoff/lbt_subband.lef"
+built = "build/lbt_subband/handoff/lbt_subband.lef"
+
+[[rebuilt]]
+committed = "handoff/lbt_subband_*.lib"
+built = "build/lbt_subband/handoff/lbt_subband_*.lib"
+
+[[rebuilt]]
+committed = "handoff/lbt_subband_*.sdc"
+built = "build/lbt_subband/handoff/lbt_subband_*.sdc"

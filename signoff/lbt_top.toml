@@ -309,3 +309,8 @@ VSS = [
     ["M9", 30.28, 223.08], ["M9", 30.28, 227.08], ["M9", 30.28, 231.08], ["M9", 30.28, 235.08], ["M9", 30.28, 239.08],
 ]
 # End of the feed points.
+
+# Hand-off constraints, committed under handoff/ by make top-handoff-update
+[[rebuilt]]
+committed = "handoff/lbt_top_*.sdc"
+built = "build/lbt_top/handoff/lbt_top_*.sdc"
