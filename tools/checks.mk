@@ -79,3 +79,68 @@ xprop: tb/xprop_tb.sv scripts/cell_models.py | $(KIT)
 		status=$$?; grep "^four-state:" $(XPROP_WORK)/sim.log; \
 		if [ $$status -ne 0 ]; then grep -i -m 10 -A1 error $(XPROP_WORK)/sim.log || tail -n 20 $(XPROP_WORK)/sim.log; exit 1; fi; \
 		grep -q "^four-state: 1 passed, 0 failed" $(XPROP_WORK)/sim.log || exit 1
+
+# Codebook memory map, read from the macro models after the acceptance load
+MEMMAP_WORK := build/checks/memmap
+MEMMAP_BENCH := tb/lbt_tb_pkg.sv tb/lbt_ring_host.sv tb/lbt_memmap_tb.sv
+MEMMAP_ARGS ?=
+BENCH_SIM = $(CHECK_SIM) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+.PHONY: memmap-check lanes-latency
+
+memmap-check: $(MEMMAP_BENCH) scripts/cell_models.py | $(KIT)
+	rm -rf $(MEMMAP_WORK)
+	mkdir -p $(MEMMAP_WORK)
+	$(PYTHON) scripts/cell_models.py $(addprefix --cell ,$(KIT_CELLS_IN_RTL)) $(addprefix --liberty ,$(CELL_LIBS)) \
+		--out $(MEMMAP_WORK)/cells.v
+	$(BENCH_SIM) --top lbt_memmap_tb $(MEMMAP_BENCH) $(ALL_RTL) $(MACRO_MODELS) $(MEMMAP_WORK)/cells.v \
+		$(MEMMAP_ARGS) > $(MEMMAP_WORK)/sim.log 2>&1; \
+		status=$$?; grep "^memory map:" $(MEMMAP_WORK)/sim.log; \
+		if [ $$status -ne 0 ]; then grep -m 10 "ERROR\|FATAL\|error:" $(MEMMAP_WORK)/sim.log || tail -n 20 $(MEMMAP_WORK)/sim.log; exit 1; fi; \
+		grep -q "^memory map: [1-9][0-9]* words checked, 0 mismatches, [0-9]* unloaded words, 0 written" $(MEMMAP_WORK)/sim.log \
+		&& grep -q "^MEMMAP PASS" $(MEMMAP_WORK)/sim.log || exit 1
+
+# The sign-off bench's runs at each accepted lane count, against the model's cases for
+# each count, and the margin of the snapshot conversion before the fixed scan start. lbt_top
+# does not pass COV_LANES down and the simulator's -G reaches only tops, so tb/lbt_lanes.sv
+# sets it in every partition by defparam, as a second top.
+LANES_WORK := build/checks/lanes
+LANE_COUNTS ?= 32 16 8
+LANE_TESTS := $(shell sed -n 's/.*"+test=\([a-z_]*\)".*/\1/p' designs/lbt_top.json)
+BENCH_FILES := $(shell grep -v '^rtl/' tb/lbt_tb.f)
+LATENCY_LIMIT := 1150
+# A shorter conversion time for the margin bench alone, to see its check fail
+CONVERT_CYCLES ?=
+
+lanes-latency: $(BENCH_FILES) tb/lbt_lanes.sv tb/lbt_convert_margin_tb.sv model/gen_cases.py scripts/cell_models.py | $(KIT)
+	@test -n "$(LANE_TESTS)" || { echo "lanes: no bench runs in designs/lbt_top.json"; exit 1; }
+	rm -rf $(LANES_WORK)
+	mkdir -p $(LANES_WORK)
+	$(PYTHON) scripts/cell_models.py $(addprefix --cell ,$(KIT_CELLS_IN_RTL)) $(addprefix --liberty ,$(CELL_LIBS)) \
+		--out $(LANES_WORK)/cells.v
+	@failed=0; \
+	for lanes in $(LANE_COUNTS); do \
+		$(PYTHON) model/gen_cases.py --lanes $$lanes --out $(LANES_WORK)/cases_lanes$$lanes > $(LANES_WORK)/cases_lanes$$lanes.log \
+			|| { echo "lanes $$lanes: model cases failed"; failed=1; continue; }; \
+		for test in $(LANE_TESTS); do \
+			log=$(LANES_WORK)/lanes$${lanes}_$$test.log; \
+			$(BENCH_SIM) --top lbt_tb --top lbt_lanes -G LANES=$$lanes $(BENCH_FILES) tb/lbt_lanes.sv $(ALL_RTL) \
+				$(MACRO_MODELS) $(LANES_WORK)/cells.v +test=$$test +cases=$(LANES_WORK)/cases_lanes$$lanes +lanes=$$lanes \
+				> $$log 2>&1; status=$$?; \
+			latency=$$(sed -n 's/^FIGURE decision_latency_cycles //p' $$log); \
+			if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+			echo "lanes $$lanes $$test: $$result, decision latency $${latency:-not measured}"; \
+			if [ $$result = FAIL ]; then grep -m 5 "ERROR\|error:" $$log || tail -n 5 $$log; fi; \
+		done; \
+		worst=$$(cat $(LANES_WORK)/lanes$${lanes}_*.log | sed -n 's/^FIGURE decision_latency_cycles //p' | sort -n | tail -n 1); \
+		echo "lanes $$lanes: largest decision latency $${worst:-none} cycles, limit $(LATENCY_LIMIT)"; \
+		[ -n "$$worst" ] && [ "$$worst" -le $(LATENCY_LIMIT) ] || failed=1; \
+	done; \
+	for lanes in $(LANE_COUNTS); do \
+		log=$(LANES_WORK)/margin_lanes$$lanes.log; \
+		$(BENCH_SIM) --top lbt_convert_margin_tb -G LANES=$$lanes $(if $(CONVERT_CYCLES),-D CONVERT_CYCLES=$(CONVERT_CYCLES)) \
+			tb/lbt_convert_margin_tb.sv $(ALL_RTL) \
+			$(MACRO_MODELS) $(LANES_WORK)/cells.v > $$log 2>&1 || failed=1; \
+		grep "^conversion margin: lanes [0-9]*, smallest" $$log || { tail -n 5 $$log; failed=1; }; \
+	done; \
+	exit $$failed
