@@ -28,6 +28,19 @@ address bits beam bits    use
 A scan reads the addresses in order, so it stays in one bank for 256 cycles
 (32 beams) and then moves to the next.
 
+Put together, word k of beam b in partition ``u_sbs`` is found as follows, with
+a = 8b + k and n the bank.
+
+=================== ================================================================
+item                where
+=================== ================================================================
+bank n              a[9:8], which is b div 32
+macro word w        a[7:0], which is 8 (b mod 32) + k
+codebook bits 63:0  bits 63:0 of word w of ``u_sbs.u_codebook.g_bank[n].u_bank.u_low.u_macro``
+codebook bits 95:64 bits 31:0 of word w of ``u_sbs.u_codebook.g_bank[n].u_bank.u_high.u_macro``
+weight of lane l    codebook bits 12l + 11 to 12l, the weight of term 8k + l
+=================== ================================================================
+
 Banks and macro instances
 -------------------------
 
@@ -120,5 +133,67 @@ Other macro shape
 -----------------
 
 The requirements also permit four ``fakeram_256x128`` per partition, one per
-bank, with each 96-bit word in bits 95:0 and bits 127:96 unused. That
-arrangement is not used in this design.
+bank. That shape was rejected (see the Purlin-LBT block plan, section Codebook
+memory), but its map is given here for comparison. The macro also has 256
+words, so the bank and the macro word are the same as in the built shape. Each
+96-bit word would sit whole in bits 95:0 of one macro word, and bits 127:96 of
+every word would be unused. With the bank holding that one macro in place of
+``u_low`` and ``u_high``, its path would end in ``g_bank[n].u_bank.u_macro``.
+
+=================== ==================================== ====================================
+item                built shape                          ``fakeram_256x128``
+=================== ==================================== ====================================
+macros              8 per partition, 48 in all           4 per partition, 24 in all
+bank n              a[9:8]                               a[9:8]
+macro word w        a[7:0]                               a[7:0]
+codebook bits 63:0  ``u_low``, bits 63:0                 the bank's macro, bits 63:0
+codebook bits 95:64 ``u_high``, bits 31:0                the bank's macro, bits 95:64
+unused bits         none                                 127:96 of every word
+lane 5 weight       split, 63:60 of ``u_low`` and 7:0    bits 71:60 of one word
+                    of ``u_high``
+=================== ==================================== ====================================
+
+In the example above, word 66 of the bank 1 macro of ``u_sb3`` would hold
+0x00000000123000FFA0058007FFFFF001.
+
+Check in simulation
+-------------------
+
+``make memmap-check`` runs a testbench of its own (``tb/lbt_memmap_tb.sv``)
+that loads the acceptance set through the ring, as the acceptance run does. It
+writes the whole codebook of one partition (``u_sb1`` with the default seed 1)
+and beams 0, 31, 32, 63, 64, 95, 96 and 127 in each of the others, from the
+version 0 case files. It then reads all 48 macro models directly and compares
+every macro word with the word that the table above and the case file put
+there. The models start unknown, so every word outside the load must still be
+unknown, which catches a write that landed in the wrong place. Because it reaches
+inside the design, this bench is not one of the sign-off runs. With
+``+seed=N`` the full codebook goes to partition N mod 6 instead. Seeds 0 to 5
+all pass, so every partition has been checked with its full codebook.
+
+The plusarg ``+swap_bank_bits`` (``make memmap-check MEMMAP_ARGS=+swap_bank_bits``)
+makes the bench expect a[7:6] as the bank and a[9:8] with a[5:0] as the macro
+word. That run must fail, and it does.
+
+In the table, "written" counts unloaded words that no longer read unknown.
+
+============================== ======= ========== ======== ======= ======
+run                            checked mismatches unloaded written result
+============================== ======= ========== ======== ======= ======
+``make memmap-check``          1,344   0          4,800    0       pass
+same, with ``+swap_bank_bits`` 1,344   960        4,800    240     fail
+============================== ======= ========== ======== ======= ======
+
+The failing run printed these two summary lines of the bench::
+
+  memory map: 1344 words checked, 960 mismatches, 4800 unloaded words, 240 written
+  MEMMAP FAIL: 1200 errors
+
+Six of the eight entries in each partly loaded partition move under the swapped
+map (beams 0 and 127 do not), which gives the 240 words written outside the
+expected places. In the full partition 768 words move, and 48 of them happen to
+hold the same value as the word that the swapped map expects there, so 720 of
+the mismatches are in that partition.
+
+The check covers the built shape only. The map of the ``fakeram_256x128``
+shape is not simulated, because no RTL of it exists.

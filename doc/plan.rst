@@ -248,4 +248,33 @@ result FIFO, output register, three beats of beam 127's packet      5
 total, against the limit of 1,150                                   1,065 (1,077)
 =================================================================== ===========
 
-The testbench measures it on every run without back-pressure.
+The testbench measures it on every run without back-pressure. ``make
+lanes-latency`` runs the whole bench at each accepted lane count, against the
+model's case files for that count. The measured figure is the largest over the
+runs at that count.
+
+========= ====== ======== ================= ======================
+COV_LANES budget measured conversion margin run
+========= ====== ======== ================= ======================
+32        1,065  1,068    21 cycles         ``make lanes-latency``
+16        1,069  1,068    17 cycles         ``make lanes-latency``
+8         1,077  1,068    9 cycles          ``make lanes-latency``
+========= ====== ======== ================= ======================
+
+The table above leaves out 16 lanes, whose budget is 1,069 with 8 cycles of
+accumulation in place of 4. The measured latency does not depend on the lane
+count, because the slot controller starts the scan a fixed 24 cycles after it
+asks for the snapshot (``CONVERT_CYCLES``). The drain of the last vector, 16
+steps with 8 lanes, and the conversion must end within those cycles, so the 12
+extra cycles of the 8-lane budget never reach the output. The conversion margin
+is the smallest number of cycles between the write of a snapshot group and its
+first read by the scan in ``u_sb0``, over sixteen windows whose last taken
+vector falls at every phase of the lanes' steps. ``make lanes-latency
+CONVERT_CYCLES=14`` shortens the conversion time in that bench alone. At 8 lanes
+a group is then read one cycle before its write (margin -1) and the target
+fails, while 32 lanes still has 11 cycles.
+
+The bench's windows end 3 cycles after their last vector (s + 5,397 in a
+window of 5,400 cycles), and the latency is counted from that vector. Since the scan start is
+fixed to the window's end, a window whose last vector arrives in its last cycle
+should measure 3 cycles less, 1,065, though no bench run has such a window.

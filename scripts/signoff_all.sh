@@ -25,5 +25,7 @@ run checks-lbt_subband make LEVEL=lbt_subband checks CHECK_STAGE=9_final
 run checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAGE=9_final
 run floorplan-lbt_subband make LEVEL=lbt_subband check
 run floorplan-lbt_top make top-check top-route-check
+run memmap make memmap-check
+run lanes make lanes-latency
 
 exit $status

@@ -7,6 +7,7 @@ module lbt_tb;
   // Run options
   string  test_name = "acceptance";
   string  cases = "tests/cases";
+  int     lanes = 32;
   int     seed = 1;
   real    core_period = 0.7407;
   real    ring_period = 5.0;
@@ -1452,8 +1453,8 @@ module lbt_tb;
     logic [31:0] value;
     for (int s = 0; s < SUBBANDS; s++) begin
       reg_read(s + 1, REG_INFO, value);
-      if (value !== 32'd32)
-        error($sformatf("INFO of sub-band %0d reads %h; the case files are for 32 lanes", s, value));
+      if (value !== 32'(lanes))
+        error($sformatf("INFO of sub-band %0d reads %h; the case files are for %0d lanes", s, value, lanes));
     end
   endtask
 
@@ -2557,6 +2558,7 @@ module lbt_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     if ($value$plusargs("cases=%s", cases)) ;
+    if ($value$plusargs("lanes=%d", lanes)) ;
     verbose = $test$plusargs("verbose");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     repeat (4) void'(random32());
