@@ -26,5 +26,7 @@ run checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAGE
 run floorplan-lbt_subband make LEVEL=lbt_subband check
 run floorplan-lbt_top make top-check top-route-check
 run vt-check make vt-check
+run memmap make memmap-check
+run lanes make lanes-latency
 
 exit $status
