@@ -64,7 +64,7 @@ $(eval $(call top_stage,3_scan,$(TOP_BUILD)/2_floorplan.odb,scan_swap))
 $(eval $(call top_stage,4_pdn,$(TOP_BUILD)/3_scan.odb,top_power_grid))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_pdn.odb,top_place,flow/scripts/scan_stitch.tcl))
 TOP_STAGE_SCRIPTS := flow/scripts/top_views.tcl flow/scripts/top_report.tcl flow/scripts/top_route_guards.tcl \
-	flow/scripts/top_clock_balance.tcl
+	flow/scripts/top_clock_balance.tcl flow/scripts/top_strip_clock.tcl
 $(eval $(call top_stage,5_1_cts,$(TOP_BUILD)/5_place.odb,top_clock_tree,$(TOP_STAGE_SCRIPTS)))
 $(eval $(call top_stage,5_2_grt,$(TOP_BUILD)/5_1_cts.odb,top_global_route,$(TOP_STAGE_SCRIPTS)))
 $(eval $(call top_stage,5_3_route,$(TOP_BUILD)/5_2_grt.odb,top_detail_route,$(TOP_STAGE_SCRIPTS)))

@@ -45,6 +45,7 @@ proc is_clock_buffer {inst} {
 
 proc balance_port_registers {parasitics} {
     global block port_skew_target clock_buffers
+    balance_strip_trunk $parasitics
     estimate_parasitics -$parasitics
     set sinks [::clock_arrival::sinks core_clk]
     set means {}
@@ -53,6 +54,9 @@ proc balance_port_registers {parasitics} {
     }
     set leaf_registers {}
     dict for {pin time} [dict get $sinks [lindex [dict keys $sinks] 0]] {
+        # The strip's leaves are balanced by their tree and its trunk alone.
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {[string match strip_clk_* $net_name]} continue
         if {[dict exists [port_registers] [get_full_name [$pin instance]]]} {
             dict lappend leaf_registers [get_full_name [get_nets -of_objects $pin]] $pin
         }

@@ -48,9 +48,24 @@ foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     }
 }
 set capture_pins [get_pins -of_objects [get_cells [dict keys $captures]] -filter "is_register_clock == 1"]
+
+# Other registers
+# Sign-off read the worst scan link 2.5 ps below this session at the fast corner
+# (u_gather.mant_1[146] to u_gather.mant_0[144]: +3.2 ps here, +0.7 ps there), since it extracts
+# its own parasitics and drives the clock port from a buffer, and the repair had stopped at zero.
+# Every top register gets the same 6 ps more hold uncertainty as those behind the inputs. The
+# partitions' pins keep the SDC's: a margin there pushed the scan inputs of u_sb0 180 ps past
+# their setup budget.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend register_pins $pin
+    }
+}
+set_clock_uncertainty -hold $register_hold_uncertainty $register_pins
 set_clock_uncertainty -hold $port_hold_uncertainty $capture_pins
 set_clock_uncertainty -hold $scan_head_hold_uncertainty $heads
-puts "top eco: [llength $capture_pins] registers behind the inputs at $port_hold_uncertainty ps and [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
+puts "top eco: [llength $register_pins] registers at $register_hold_uncertainty ps, [llength $capture_pins] registers behind the inputs at $port_hold_uncertainty ps and [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -176,6 +191,44 @@ if {[dict size $buffered]} {
     set drc_report $reports/5_4_eco_drc.rpt
     extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 }
+
+# Buffer chains on far misses
+# The flow's own mode bounds the scan inputs by the shift budget alone, so the hold repairs of the
+# tree and route stages strung up to ten buffers from scan_in[0] to [3] into u_sb0 (373 ps at the
+# slow corner, against 194 in sign-off's mode), and repair_timing then sets such ends apart. The
+# buffers on a path from an input that misses setup by more than this are taken off, and the
+# rounds below buffer it anew.
+set chain_pins {}
+set chain_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max [expr {-1e-12 * $eco_chain_slack}]] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_buffer] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            dict set chain_buffers [get_full_name $cell] 1
+        }
+    }
+    lappend chain_pins [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+if {[dict size $chain_buffers]} {
+    global_route -start_incremental
+    remove_buffers {*}[dict keys $chain_buffers]
+    global_route -end_incremental
+    set chain_nets {}
+    foreach name $chain_pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports $name]
+        }
+        lappend chain_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    route_anew [lsort -unique $chain_nets]
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+}
+puts "top eco: [dict size $chain_buffers] buffers taken off [expr {[llength $chain_pins] / 2}] paths that missed by more than $eco_chain_slack ps"
 
 # Timing, while ends miss
 # The nets of new, resized and moved cells are routed anew, since wire left from before ended in

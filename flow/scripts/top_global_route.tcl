@@ -7,6 +7,7 @@ source flow/scripts/open.tcl
 source flow/scripts/top_views.tcl
 source flow/scripts/top_report.tcl
 source flow/scripts/top_clock_balance.tcl
+source flow/scripts/top_strip_clock.tcl
 set reports $build/reports
 file mkdir $reports
 

@@ -108,6 +108,17 @@ set port_budget_free {scan_en test_mode core_rst_n ring_rst_n}
 # The tree brings port registers within this of the mean, which leaves room for the difference
 # between the estimated clock wires and the routed, extracted ones.
 set port_skew_target 20.0
+# The west strip's own tree: 16 leaves of about 48 registers, a trunk buffer every 45 um
+set strip_tree_leaves 16
+set strip_tree_buffer BUFx12f_ASAP7_75t_L
+set strip_trunk_buffer BUFx16f_ASAP7_75t_L
+set strip_trunk_step 45.0
+set strip_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Routed and extracted, the strip came 16 to 21 ps later against the mean than the placement's
+# estimate had it (-3.8 and +7.9 ps at the slow and fast corners at the tree, +17.3 and +23.8
+# after routing), since the general tree's longer wires come out faster than estimated. The
+# trunk therefore aims the strip this much early.
+set strip_offset_target -12.0
 
 # Global route
 set route_adjustments {}
@@ -129,10 +140,12 @@ set eco_cell_shift 4
 set eco_cell_margin 0.1
 set port_buffer BUFx2_ASAP7_75t_L
 # The SDC's 8 ps of hold uncertainty, and 10 ps more at the first flop of each top scan chain
-# and 6 ps more at the other registers behind the inputs. Setup is repaired to a margin.
+# and 6 ps more at every other top register. Setup is repaired to a margin.
 set scan_head_hold_uncertainty 18.0
 set port_hold_uncertainty 14.0
+set register_hold_uncertainty 14.0
 set eco_setup_margin 8.0
+set eco_chain_slack 50.0
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
