@@ -10,19 +10,26 @@ plan.
 Hand-off views
 --------------
 
-``make handoff`` at each level writes the views under ``build/<level>/handoff``
-from a clean checkout. Nothing in that folder is committed.
+``make LEVEL=lbt_subband handoff`` and ``make top-handoff`` write the views
+under ``build/<level>/handoff`` from a clean checkout. The text views that a
+chip team reads (the partition's LEF and Liberty, and the SDC of each level by
+mode and corner) are also committed under ``handoff/``, and the sign-off's
+rebuilt check proves them equal to the ones just built. The hand-off notes
+describe each view, the pins, clocks, supply and scan.
 
 =============== ============================================================
 view            contents
 =============== ============================================================
 GDS             final layout, the kit's cells merged, SRAMs as black boxes
-LEF             abstract of the level with its pins and M1 to M5 (partition)
-                or M1 to M9 (top) obstructions
-Liberty         one timing view per corner (SS, TT, FF), each written alone
+DEF             final placed and routed design
+LEF             abstract of the partition with its pins and M1 to M5
+                obstructions
+Liberty         partition timing view per corner (SS, TT, FF), each written
+                in a session of its own from an SDC without set_driving_cell
 netlist         final Verilog netlist with scan stitched
 SPEF            extracted parasitics per corner
-SDC             the level's constraints, functional and shift modes
+SDC             standalone constraints of each level, functional and shift
+                modes, one file per corner
 =============== ============================================================
 
 The codebook macros (fakeram_256x64 and fakeram7_256x32) are taken from the
