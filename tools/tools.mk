@@ -15,5 +15,9 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 VIEWER_VERSION = $(shell openroad -version)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit
 
+# Leading comment lines that laypnr writes into a view (its build, the session's libraries),
+# taken off the committed hand-off views
+WRITER_HEADER_KEYS = generated-by libraries
+
 # Sign-off
 SIGNOFF = signoff
