@@ -151,7 +151,7 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL)_SS.lib ;
 # handoff/ by make handoff-update; sign-off compares them with the ones built here.
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_TARGET := make LEVEL=$(LEVEL) handoff
-HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header --level $(LEVEL) --target "$(HANDOFF_TARGET)"
+HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header $(addprefix --drop ,$(WRITER_HEADER_KEYS)) --level $(LEVEL) --target "$(HANDOFF_TARGET)"
 
 $(HANDOFF)/$(LEVEL).gds: $(BUILD)/9_final.gds
 	@mkdir -p $(HANDOFF)

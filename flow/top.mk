@@ -155,7 +155,7 @@ TOP_CORNERS := SS TT FF
 TOP_HANDOFF_TEXT := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 TOP_HANDOFF_VIEWS := $(TOP_HANDOFF_TEXT) $(addprefix $(TOP_HANDOFF)/$(TOP),.gds .def .v $(foreach corner,$(TOP_CORNERS),_$(corner).spef))
 TOP_HANDOFF_CHECKS := $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/handoff_$(mode).txt)
-TOP_HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header --level $(TOP) --target "make top-handoff"
+TOP_HANDOFF_HEADER = $(PYTHON) scripts/handoff_views.py header $(addprefix --drop ,$(WRITER_HEADER_KEYS)) --level $(TOP) --target "make top-handoff"
 
 .PHONY: top-gds top-handoff top-handoff-update
 top-gds: $(TOP_BUILD)/6_final.gds

@@ -9,8 +9,12 @@ from pathlib import Path
 
 COMMENTS = {".lef": ("#", "", "#"), ".sdc": ("#", "", "#"), ".lib": ("/*", " */", " *")}
 
-# Lines that the writer puts ahead of the view: its build and the libraries of the session
-WRITER_LINES = re.compile(r"^\s*(#|/\*)\s*(generated-by|libraries):")
+
+def writer_lines(keys):
+    """Comment lines that the writer puts ahead of the view, by their keys (given by the make include of the tools)."""
+    if not keys:
+        return None
+    return re.compile(r"^\s*(#|/\*)\s*(" + "|".join(re.escape(key) for key in keys) + r"):")
 
 DESCRIPTIONS = {
     ".lef": "{level} abstract of the final layout, with its outline, pins and obstructions.",
@@ -34,7 +38,8 @@ def header(args):
     text = source.read_text()
     lines = text.split("\n")
     dropped = 0
-    while dropped < len(lines) and WRITER_LINES.match(lines[dropped]):
+    pattern = writer_lines(args.drop)
+    while pattern and dropped < len(lines) and pattern.match(lines[dropped]):
         dropped += 1
     body = "\n".join(lines[dropped:])
     if not body.strip():
@@ -167,6 +172,7 @@ def main():
     writer.add_argument("--origin", required=True, help="the script or file that the view is written from")
     writer.add_argument("--corner", default="")
     writer.add_argument("--mode", default="")
+    writer.add_argument("--drop", action="append", default=[], help="key of a leading comment line that the writer adds")
     writer.set_defaults(run=header)
 
     checker = commands.add_parser("compare", help="slack under the hand-off SDC against the sign-off SDC")
