@@ -132,6 +132,31 @@ Scan chains stay in one clock domain. A partition has seven chains on
 ``core_clk`` and one on ``ring_clk``; the top has fifteen and one of its own,
 and passes the partitions' chains to its pins, 64 in all.
 
+Clock trees. At each level the tree builder makes the tree of each clock, with
+the partitions' clock pins as sinks that carry the internal latency of their
+timing views, so that the partitions' registers come in level with the top's.
+The west strip is the exception. Its 775 port registers form a column 8 µm wide
+and 256 µm tall, and their port budgets hold them within 5% of the period
+(37.0 ps) of the mean register arrival at every corner. A tree that the builder
+makes for the whole die reaches them over long trunk wires, whose delay the
+sign-off's extraction put up to 20 ps above the flow's, so the strip has a tree
+of its own:
+
+- 16 leaf buffers of 48 or 49 registers each, in the order of their height,
+  each leaf in the middle of its registers;
+- four levels of parents, each halfway between its two children, so that the
+  two wires below every parent are equal by construction, with the first split
+  in the gap between the strip's two bands of registers;
+- a trunk of BUFx16f repeaters every 45 µm, about 350 µm from the core_clk
+  port's net beside the general tree's root buffer, along the south band and
+  up the strip to the tree's root at its middle height;
+- delay buffers at the trunk's start, picked so that the strip's mean arrival
+  lies nearest its target against the mean of all registers at both corners.
+
+Routed and extracted, the strip comes 16 to 21 ps later against the mean than
+the placement's estimate, because the general tree's longer wires come out
+faster than estimated, so the target is 12 ps early.
+
 Floorplan
 ---------
 
