@@ -180,6 +180,16 @@ inside the east column, so no partition moves. It holds no cells or macros and
 no M1 to M5 wiring. Top-level signals on M6 and M7, and the M8/M9 supply mesh,
 may cross it.
 
+Planned size, corrected. The estimate of 45,000 cells per partition, and of
+about 300,000 placed cells over the die, was not reached with 32 covariance
+lanes, the largest accepted count, and nothing was added to reach it. The
+planned size is corrected to 28,000 cells per partition, and the specification's
+ceiling on the partition is twice that, 56,000 cells. Measured, the partition
+synthesizes to 28,029 cells and places 33,170 with taps and repair buffers
+(sign-off run S2), the top's own logic synthesizes to 33,156 cells and places
+53,302 (sign-off run S3), and all levels together hold 201,251 synthesized
+cells (the top and six partitions, S3).
+
 Frozen outline. Synthesis of the frozen RTL gives 28,029 partition cells. Their
 area is 3,809 µm², and scan adds 437 µm², so with the macros the partition
 holds 8,459 µm². At 63% utilization that needs 13,428 µm² of core. The macro
