@@ -185,7 +185,7 @@ about 300,000 placed cells over the die, was not reached with 32 covariance
 lanes, the largest accepted count, and nothing was added to reach it. The
 planned size is corrected to 28,000 cells per partition, and the specification's
 ceiling on the partition is twice that, 56,000 cells. Measured, the partition
-synthesizes to 28,029 cells and places 33,170 with taps and repair buffers
+synthesizes to 28,029 cells and places 33,170 with its clock and repair buffers, taps and fill left out
 (sign-off run S2), the top's own logic synthesizes to 33,156 cells and places
 53,302 (sign-off run S3), and all levels together hold 201,251 synthesized
 cells (the top and six partitions, S3).
