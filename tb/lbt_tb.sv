@@ -892,9 +892,11 @@ module lbt_tb;
           else if (res_tdata !== last_data || res_tlast !== last_last || res_tuser !== last_user)
             error($sformatf("beat changed while res_tready was 0: %h -> %h", last_data, res_tdata));
         end
-        if (res_tvalid === 1'b1 && res_tready)
-          take_beat();
       end
+      // Beats keep being checked after core_rst_n falls, because the core logic runs on
+      // until the reset is applied. A packet that the reset cuts short is dropped at the release.
+      if (res_tvalid === 1'b1 && res_tready)
+        take_beat();
       last_valid = res_tvalid === 1'b1;
       last_ready = res_tready;
       last_data = res_tdata;
@@ -1227,6 +1229,7 @@ module lbt_tb;
   int          pred_pair_a [8][4];
   int          pred_pair_b [8][4];
   int          cot_grants;
+  int          high_count_lookups;
   int          cot_refusals [4];
 
   function automatic void cot_reset();
@@ -1277,6 +1280,14 @@ module lbt_tb;
     end
   end
 
+  task automatic cot_send(logic [31:0] word);
+    @(negedge core_clk);
+    cot_data = word;
+    cot_valid = 1;
+    while (cot_valid || cot_pending.size() > 0)
+      @(negedge core_clk);
+  endtask
+
   task automatic cot_quiet();
     cot_enable = 0;
     while (cot_valid || cot_pending.size() > 0)
@@ -1308,6 +1319,8 @@ module lbt_tb;
     p = int'(request[24:23]);
     a = int'(request[22:16]);
     b = int'(request[14:8]);
+    if (a != 2 && pred_counter[2] inside {[4:7]})
+      high_count_lookups++;
     expected = '0;
     expected[31:0] = request;
     expected[47:40] = 8'(pred_counter[a]);
@@ -1830,11 +1843,10 @@ module lbt_tb;
     beams = '{0, 31, 32, 127};
     checked = '{0, 2, 31, 32, 127};
     setup_short_windows();
+    // Beam 2 keeps the reset thresholds and stays out of the random requests, so
+    // it is never busy and its counter runs down to 0 for the directed grant below
     foreach (beams[i])
       queue_thresholds(beams[i]);
-    // Beam 2 is busy in every slot, so its flag is set while the other beams are looked up
-    queue_register(REG_THR_SB + 16'd2, 32'd0);
-    queue_register(REG_THR_WB + 16'd2, 32'd0);
     load_beams(checked, 0);
     run_work();
     settle();
@@ -1867,11 +1879,27 @@ module lbt_tb;
     cot_quiet();
     drain();
     check_cot_registers(checked);
-    if (!pred_busy[2])
-      error("beam 2 was not busy in the last slot although its thresholds are 0");
     if (cot_grants == 0 || cot_refusals[1] == 0 || cot_refusals[2] == 0)
       error($sformatf("COT replies did not reach every outcome: %0d granted, refused %0d/%0d/%0d",
                       cot_grants, cot_refusals[1], cot_refusals[2], cot_refusals[3]));
+
+    // Beam 2 paired with itself and reloaded with 6, then the other beams are
+    // requested and read while its count stays in 4 to 6
+    reg_write(0, REG_BACKOFF, 6);
+    cot_send({4'd2, 3'd7, 25'd0});
+    cot_send({4'd1, 3'd7, 2'd0, 7'd2, 1'b0, 7'd2, 8'h5A});
+    if (pred_counter[2] != 6)
+      error($sformatf("the directed COT add on beam 2 left its counter at %0d", pred_counter[2]));
+    reg_write(0, REG_BACKOFF, 1);
+    high_count_lookups = 0;
+    cot_enable = 1;
+    slot_plan = '{2, 3};
+    wait_slots_driven();
+    cot_quiet();
+    drain();
+    check_cot_registers(checked);
+    if (high_count_lookups == 0)
+      error("no COT request looked up another beam while beam 2's counter was 4 to 7");
   endtask
 
   // Ring traffic across the core reset. A request accepted before the
@@ -1959,6 +1987,7 @@ module lbt_tb;
     bit lost;
     realtime entry_time;
     logic [31:0] first_value;
+    int completed;
     beams = '{0, 5, 127};
     load_codebook_file(1);
     setup_short_windows();
@@ -1986,10 +2015,18 @@ module lbt_tb;
     fork
       core_reset_traffic();
       begin
-        wait_cycles(random_range(20, 80));
+        // The stream runs free, and the reset comes as beam 124 of slot 5 leaves. Beams
+        // 125 to 127 are then due within 24 cycles, before the reset is applied at least
+        // 32 cycles after the pins, so the scan must complete and its last beam is checked.
+        ready_mode = READY_ALWAYS;
+        while (!(rx_slot == FIRST_SLOT + 4 && rx_beam >= 125))
+          @(negedge core_clk);
         reset_cycles = random_range(200, 400);
         slot_plan = {};
+        completed = slots_complete;
         core_reset_pulse(reset_cycles);
+        if (slots_complete != completed + 1)
+          error("the scan of slot 5 stopped between core_rst_n falling and the reset taking hold");
         // First ring cycle after the release
         ring_once(OP_WRITE, 0, REG_THR_SB + 16'd80, {64'd0, 32'h1357_9BDF}, outcome, value, lost, entry_time);
         first_value = outcome == OUTCOME_ACCEPTED ? 32'h1357_9BDF : RESET_THR;
@@ -2319,34 +2356,41 @@ module lbt_tb;
 
     // Codebook writes still waiting for their bank when the core reset comes
     // are dropped. The stream is held so that the scan stays in bank 0, and
-    // every partition takes a write to beam 0 there; none may land.
-    number = int'(slot_next);
-    ready_mode = READY_LOW;
-    slot_plan = '{7};
-    wait_scan_start(number);
-    wait_cycles(200);
-    waiting_writes = 0;
-    for (int s = 0; s < SUBBANDS; s++) begin
-      automatic int subband = s;
-      fork
-        begin
-          logic [31:0] unused;
-          ring_until_accepted(OP_CB_WRITE, subband + 1, 16'(subband), ~cb_now[subband][subband], unused);
-          waiting_writes++;
-        end
-      join_none
+    // every partition takes a write to beam 0 there; none may land, and none
+    // may be carried out after the release. The second round sends one more
+    // request to every partition first (its INFO read), so that the two rounds
+    // meet the reset in opposite phases of the toggle handshake.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        check_info();
+      number = int'(slot_next);
+      ready_mode = READY_LOW;
+      slot_plan = '{7 + round};
+      wait_scan_start(number);
+      wait_cycles(200);
+      waiting_writes = 0;
+      for (int s = 0; s < SUBBANDS; s++) begin
+        automatic int subband = s;
+        fork
+          begin
+            logic [31:0] unused;
+            ring_until_accepted(OP_CB_WRITE, subband + 1, 16'(subband), ~cb_now[subband][subband], unused);
+            waiting_writes++;
+          end
+        join_none
+      end
+      while (waiting_writes < SUBBANDS)
+        @(negedge core_clk);
+      core_reset_pulse(136);
+      ready_mode = READY_ALWAYS;
+      check_reset_values(beams);
+      setup_short_windows();
+      foreach (beams[i])
+        queue_thresholds(beams[i]);
+      run_work();
+      wait_cycles(100);
+      settle_thresholds();
     end
-    while (waiting_writes < SUBBANDS)
-      @(negedge core_clk);
-    core_reset_pulse(136);
-    ready_mode = READY_ALWAYS;
-    check_reset_values(beams);
-    setup_short_windows();
-    foreach (beams[i])
-      queue_thresholds(beams[i]);
-    run_work();
-    wait_cycles(100);
-    settle_thresholds();
     slot_plan = '{8};
     drain();
   endtask
