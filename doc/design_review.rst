@@ -28,7 +28,8 @@ Findings
      - The bank number is registered a second time after the address register,
        and the lanes' word index is delayed alike.
      - ``acceptance``: all 128 energies of the fully loaded partition, and beams
-       0, 31, 32, 63, 64, 95, 96 and 127 with distinct word-7 data elsewhere.
+       0, 31, 32, 63, 64, 95, 96 and 127 with distinct word-7 data elsewhere;
+       fault r1_bank_select_early (faults check).
    * - R2
      - With one address register for all banks, a write to bank 1 (address 322,
        beam 40 word 2) during a scan read of address 5 in bank 0 lands at bank 1
@@ -37,7 +38,8 @@ Findings
      - Every bank has its own 2:1 address select, steered by a registered write
        grant.
      - ``cbwrite``: writes into each other bank while the scan reads one bank,
-       then every energy of the next slot, neighbours included.
+       then every energy of the next slot, neighbours included; fault
+       r2_shared_bank_address (faults check).
    * - R3
      - One 128-bit beat per beam cannot carry six 34-bit mantissas, the
        exponents and the wideband sum, so the 168 acceptance energies cannot be
@@ -46,7 +48,7 @@ Findings
      - A beam result is a three-beat packet with the decisions, exponents and
        wideband energy in beat 0 and the six mantissas in beats 1 and 2.
      - ``acceptance`` compares all 168 energies and every checkable decision with
-       the reference model.
+       the reference model; fault r3_two_beat_packet (faults check).
    * - R4
      - A COT reply sent between decision beats with tlast low would be merged into
        the decision packet by any AXI4-Stream component downstream.
@@ -65,7 +67,9 @@ Findings
        has started to ignore the handshake and hold its acknowledge at 0.
      - ``ring_reset``: ring reset at its minimum length after odd and even
        transfer counts and in each cycle of a transfer; no register or codebook
-       word changes.
+       word changes. Fault r5_ring_reset_one_side (the core half not told of the
+       ring reset) is caught by no run, because the held request is cleared to
+       operation 0 with the toggle and every core completes that without effect.
    * - R6
      - A core reset alone leaves the ring seeing a free buffer (a write accepted
        while the core is in reset), or a pending toggle that replays the last
@@ -75,7 +79,9 @@ Findings
        applied, and clears its own half of the handshake while the core reset is
        applied. The minimum core reset is 136 core cycles.
      - ``core_reset``: core reset in mid-traffic and an access in the first cycle
-       after it; refused writes are marked, none is replayed.
+       after it; refused writes are marked, none is replayed; fault
+       r6_accept_in_core_reset (faults check). Fault r6_core_reset_keeps_toggle,
+       which replays the last request after the reset, is caught by no run.
    * - R7
      - An entry takes at least 216 cycles to load and a scan spends 8 cycles on a
        beam, so a scan can read six new words and two old ones.
@@ -98,16 +104,19 @@ Findings
      - serious
      - Each rail has its own 40 µm bump grid in both directions; the split is
        0.5% in a partition and 2.5% at the top.
-     - Sign-off's ir check at both levels with the bump positions as feed points
-       (not yet run: the layout has not reached routing).
+     - Sign-off's ir check at both levels with the bump positions as feed points.
+       In sign-off run S3 the top read 1.83% on VDD and 1.72% on VSS against
+       2.5%, and in run S2 the partition read 0.263% and 0.254% against 0.5%.
    * - R10
      - The macro's Liberty charges 1.345 pJ on every clock edge, enabled or not,
        about 3.6 mW per macro ungated.
      - moderate
      - Each bank's clock passes a clock gate that opens only for an access of
        that bank.
-     - The partition's power report on the workload run, and the ir check (not
-       yet run).
+     - The partition's power report on the workload run, and the ir check (see
+       R9). In sign-off run S2 the partition drew 33.24 mW, of which the macros
+       took 22.15 mW, and each idle macro is charged 0.268 mW by its
+       Liberty.
    * - R11
      - The installed macro models OR each write into the old word and start at
        X, so a codebook loaded through the ring reads back wrong.
@@ -137,7 +146,7 @@ Second review
      - serious
      - ``STATUS.paused`` reads 1 only when pause is set, no scan runs and no
        buffer is full or converting. The host waits for it before writing.
-     - ``rewrite``
+     - ``rewrite``; fault s1_pause_ignores_scan (faults check)
    * - S2
      - During a long pause, windows N and N+1 filled both buffers, were reported
        skipped, and were scanned after the pause, sending decisions from
@@ -160,4 +169,7 @@ Second review
      - serious
      - The core reset is announced to the ring domain and applied to the core
        logic 32 core cycles later; the ring refuses from the announcement on.
-     - ``core_reset``
+     - ``core_reset``, which does not catch fault s4_refuse_from_apply (refusal
+       only from the applied reset). Its check for requests accepted in reset
+       starts 80 core cycles after the pin, later than the ring starts to refuse
+       even with the fault.

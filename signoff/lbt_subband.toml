@@ -100,3 +100,34 @@ reason = "read data are held in the core domain from before the acknowledge togg
 what = "unread_input"
 names = ["test_mode"]
 reason = "the port keeps the partition's pins equal to the top's; the partition's clock gates take scan_en as their test enable, so nothing inside reads test_mode"
+
+# Planted faults
+[[fault]]
+name = "r1_bank_select_early"
+patch = "tests/faults/r1_bank_select_early.patch"
+fails = "bench:test=acceptance"
+
+[[fault]]
+name = "r2_shared_bank_address"
+patch = "tests/faults/r2_shared_bank_address.patch"
+fails = "bench:test=cbwrite"
+
+[[fault]]
+name = "r5_ring_reset_one_side"
+patch = "tests/faults/r5_ring_reset_one_side.patch"
+fails = "bench:test=ring_reset"
+
+[[fault]]
+name = "r6_core_reset_keeps_toggle"
+patch = "tests/faults/r6_core_reset_keeps_toggle.patch"
+fails = "bench:test=core_reset"
+
+[[fault]]
+name = "r6_accept_in_core_reset"
+patch = "tests/faults/r6_accept_in_core_reset.patch"
+fails = "bench:test=core_reset"
+
+[[fault]]
+name = "s4_refuse_from_apply"
+patch = "tests/faults/s4_refuse_from_apply.patch"
+fails = "bench:test=core_reset"

@@ -309,3 +309,14 @@ VSS = [
     ["M9", 30.28, 223.08], ["M9", 30.28, 227.08], ["M9", 30.28, 231.08], ["M9", 30.28, 235.08], ["M9", 30.28, 239.08],
 ]
 # End of the feed points.
+
+# Planted faults
+[[fault]]
+name = "r3_two_beat_packet"
+patch = "tests/faults/r3_two_beat_packet.patch"
+fails = "bench:test=acceptance"
+
+[[fault]]
+name = "s1_pause_ignores_scan"
+patch = "tests/faults/s1_pause_ignores_scan.patch"
+fails = "bench:test=rewrite"
