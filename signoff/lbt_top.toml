@@ -314,3 +314,14 @@ VSS = [
 [[rebuilt]]
 committed = "handoff/lbt_top_*.sdc"
 built = "build/lbt_top/handoff/lbt_top_*.sdc"
+
+# Planted faults
+[[fault]]
+name = "r3_two_beat_packet"
+patch = "tests/faults/r3_two_beat_packet.patch"
+fails = "bench:test=acceptance"
+
+[[fault]]
+name = "s1_pause_ignores_scan"
+patch = "tests/faults/s1_pause_ignores_scan.patch"
+fails = "bench:test=rewrite"
