@@ -17,16 +17,32 @@ run() {
     tail -n 40 "build/signoff_all/$name.log"
 }
 
+# The sign-off runs with the release bars unless SIGNOFF_FLAGS says otherwise. The project's own
+# checks run beside the partition's sign-off, and the top's sign-off, whose levels check reads the
+# partition's report, after it.
+flags=${SIGNOFF_FLAGS---release}
+started=$SECONDS
+
 run flow-lbt_subband make LEVEL=lbt_subband setup gds abstract handoff picture
 run flow-lbt_top make top top-handoff top-flat
-run signoff-lbt_subband signoff run signoff/lbt_subband.toml -j 8
-run signoff-lbt_top signoff run signoff/lbt_top.toml -j 8
-run checks-lbt_subband make LEVEL=lbt_subband checks CHECK_STAGE=9_final
-run checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAGE=9_final
-run floorplan-lbt_subband make LEVEL=lbt_subband check
-run floorplan-lbt_top make top-check top-route-check
-run vt-check make vt-check
-run memmap make memmap-check
-run lanes make lanes-latency
 
+own_checks() {
+    run checks-lbt_subband make LEVEL=lbt_subband checks CHECK_STAGE=9_final
+    run checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAGE=9_final
+    run floorplan-lbt_subband make LEVEL=lbt_subband check
+    run floorplan-lbt_top make top-check top-route-check
+    run vt-check make vt-check
+    run memmap make memmap-check
+    run lanes make lanes-latency
+    return $status
+}
+own_checks > build/signoff_all/own_checks.txt 2>&1 &
+checks=$!
+
+run signoff-lbt_subband signoff run signoff/lbt_subband.toml $flags -j 8
+run signoff-lbt_top signoff run signoff/lbt_top.toml $flags -j 8
+
+wait $checks || status=1
+cat build/signoff_all/own_checks.txt
+echo "make signoff: $((SECONDS - started)) s, $([ $status -eq 0 ] && echo passed || echo failed)"
 exit $status
