@@ -53,9 +53,9 @@ set capture_pins [get_pins -of_objects [get_cells [dict keys $captures]] -filter
 # Sign-off read the worst scan link 2.5 ps below this session at the fast corner
 # (u_gather.mant_1[146] to u_gather.mant_0[144]: +3.2 ps here, +0.7 ps there), since it extracts
 # its own parasitics and drives the clock port from a buffer, and the repair had stopped at zero.
-# Every top register gets the same 6 ps more hold uncertainty as those behind the inputs. The
-# partitions' pins keep the SDC's: a margin there pushed the scan inputs of u_sb0 180 ps past
-# their setup budget.
+# Every top register gets 8 ps more hold uncertainty than the SDC's (sign-off read +4.6 ps with
+# that, +3.1 ps with 6). The partitions' pins keep the SDC's: a margin there pushed the scan
+# inputs of u_sb0 180 ps past their setup budget.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
     if {![get_property [get_cells -of_objects $pin] is_macro]} {
@@ -64,8 +64,15 @@ foreach pin [all_registers -clock_pins] {
 }
 set_clock_uncertainty -hold $register_hold_uncertainty $register_pins
 set_clock_uncertainty -hold $port_hold_uncertainty $capture_pins
+
+# The west strip's registers
+set strip_pins {}
+foreach inst [[$block findGroup west_strip] getInsts] {
+    lappend strip_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"]
+}
+set_clock_uncertainty -hold $strip_hold_uncertainty $strip_pins
 set_clock_uncertainty -hold $scan_head_hold_uncertainty $heads
-puts "top eco: [llength $register_pins] registers at $register_hold_uncertainty ps, [llength $capture_pins] registers behind the inputs at $port_hold_uncertainty ps and [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
+puts "top eco: [llength $register_pins] registers at $register_hold_uncertainty ps, [llength $capture_pins] registers behind the inputs at $port_hold_uncertainty ps, [llength $strip_pins] in the west strip at $strip_hold_uncertainty ps and [llength $heads] chain heads at $scan_head_hold_uncertainty ps of hold uncertainty"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer

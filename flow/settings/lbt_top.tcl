@@ -140,15 +140,18 @@ set eco_cell_shift 4
 set eco_cell_margin 0.1
 set port_buffer BUFx2_ASAP7_75t_L
 # The SDC's 8 ps of hold uncertainty, and 10 ps more at the first flop of each top scan chain,
-# 18 ps more at the registers behind the inputs and 6 ps more at every other top register. Setup
-# is repaired to a margin. Sign-off's extraction puts the strip's leaves 10 ps later at the fast
-# corner than this flow's does, and a two-corner session reads the port budgets from the slow
-# corner's reference register, so the channelizer inputs missed hold by 4.6 ps in sign-off
-# (chz_data[256]) with 6 ps more here.
+# 8 ps more at every other top register, and 18 ps more at the west strip's registers. Sign-off's
+# extraction puts the strip's leaves 10 ps later at the fast corner than this flow's does, and a
+# two-corner session reads the port budgets from the slow corner's reference register, so the
+# channelizer inputs missed hold by 4.6 ps in sign-off (chz_data[256]) with 6 ps more here. The
+# same 18 ps on every register behind an input cost the COT inputs 12 ps of setup.
 set scan_head_hold_uncertainty 18.0
-set port_hold_uncertainty 26.0
-set register_hold_uncertainty 14.0
-set eco_setup_margin 8.0
+set port_hold_uncertainty 14.0
+set strip_hold_uncertainty 26.0
+set register_hold_uncertainty 16.0
+# Setup is repaired to this margin: sign-off read the worst setup 1.4 ps below this session
+# (cot_valid to u_cot.request[8]), and the specification's closure asks for 20 ps in hand.
+set eco_setup_margin 22.0
 set eco_chain_slack 50.0
 
 # Fill
