@@ -69,7 +69,7 @@ taps or fill. The records below the table give the cause and the fix.
      - +1.6 (FF)
      - 0
      - 0
-     - 8,934 (partition area excluded)
+     - 8,934 (partition area excluded; equals the partition's own area and may be a copying slip, not re-checked since that build is gone)
      - `Top routed`_
    * - P3
      - lbt_subband
@@ -91,6 +91,16 @@ taps or fill. The records below the table give the cause and the fix.
      - 0
      - 8,837
      - `Top closure`_
+   * - T5
+     - lbt_top
+     - routed, GDS, strip tree and ECO margins
+     - +26.8 (sign-off +33.3)
+     - 0
+     - +8.7 (FF; sign-off +4.6)
+     - 0
+     - 0
+     - 8,934 (sign-off's cell area in run S5, see below)
+     - `Top margins at their cause`_
 
 Partition first placement
 -------------------------
@@ -327,6 +337,69 @@ each partition with the 33.24 mW of its own run. Its DRC deck ran on 271 of
 the die's 1,352 windows. The top's coverage reached 720 of 720 lines and 286
 of 287 branches, and its mutant run caught 26 of 30, 18 of 20 in control.
 
+Top margins at their cause
+--------------------------
+
+Sign-off run S3 passed the top with two thin margins, and each was traced to
+its cause before anything changed.
+
+Hold at FF, +0.7 ps on the scan link ``u_gather.mant_1[146]`` to
+``u_gather.mant_0[144]``. The launch register hangs on the first clock gate of
+the energy gather (199 ps at FF) and the capture register on a leaf 46 ps
+later, so the link needs a hold buffer. The ECO repaired hold only where it
+missed, with a margin of -0.01 ps, and this session read the link at
++3.2 ps where sign-off, with its own extraction and a buffer driving the clock
+port, read +0.7 ps. The ECO now repairs every top register against 8 ps more
+hold uncertainty than the SDC's. The partitions' pins keep the SDC's, because a
+margin there pushed the scan inputs of ``u_sb0`` 180 ps past their setup budget.
+
+Port skew, 35.1 ps against 37.0 ps at ``u_sample_pipe.smp_data[381]``. The
+strip's registers were reached by the general tree over two long trunk wires
+(slews of 62 and 93 ps in sign-off's extraction), whose delay sign-off's
+extraction put 19 ps above the flow's, and they were balanced afterwards by
+moving leaves. The strip now has a tree of its own (see the block plan,
+Clocks and modes): 16 leaves of 48 or 49 registers, four levels of parents each
+halfway between its children, and a trunk of seven BUFx16f repeaters every
+45 µm from the core_clk port's net to the middle of the strip. Its registers
+then lie within 6 ps of each other at every corner. Routed and extracted, the
+strip came 16 to 21 ps later against the mean than the tree stage's estimate,
+so the trunk aims the strip 12 ps early.
+
+Each step was judged by sign-off's slack and clocks checks alone (``--only``),
+on the routed top:
+
+===== ================================================= ========= ========= ==========
+run   change                                            setup SS  hold FF   port skew
+===== ================================================= ========= ========= ==========
+S3    before (T4)                                       +25.8 ps  +0.7 ps   35.1 ps
+C1    strip tree, aimed at the mean; 8 ps more hold     +9.8 ps   -5.2 ps   30.2 ps
+      uncertainty in the ECO
+C2    strip aimed 12 ps early                           not read  -4.6 ps   not run
+C3    18 ps more hold uncertainty behind every input    +9.6 ps   +3.1 ps   20.9 ps
+C4    the 18 ps at the strip only; setup repaired to    +33.2 ps  +3.1 ps   as C3
+      22 ps
+C5    8 ps more at the other top registers (from 6)     +33.3 ps  +4.6 ps   as C3
+===== ================================================= ========= ========= ==========
+
+C1 and C2 missed hold on the channelizer inputs (441 and 404 endpoints, the
+worst ``chz_data[230]`` and ``chz_data[256]``). Sign-off's extraction puts the
+strip's leaves about 10 ps later at FF than the flow's, and the flow's
+two-corner sessions read the port budgets from the slow corner's reference
+register, so the ECO's repair stopped short. In C3 the same 18 ps of extra
+uncertainty on all 1,089 registers behind the inputs cost the COT inputs their
+setup (``cot_valid`` to ``u_cot.request[8]``), so it now applies to the strip
+alone. With the tree's clock nets left as they were, C4 and C5 kept C3's port
+skew, which is set by the east column's ``u_result_stream.tdata_q[50]`` at SS
+now, not by the strip.
+
+One more cause was found on the way. With the strip's tree built, the hold
+repairs of the tree and route stages strung up to ten buffers from
+``scan_in[0]`` to ``[3]`` into ``u_sb0`` (373 ps at SS against 194 in sign-off's
+mode, -179 ps), because the flow's own mode bounds the scan inputs by the shift
+budget alone, and the ECO's repair set those ends apart. The ECO now takes the
+buffers off any input path that misses setup by more than 50 ps and buffers it
+anew.
+
 Flow gate on a stale pending row
 --------------------------------
 
@@ -355,3 +428,23 @@ broken on purpose, on the final partition of P3, and failed as they should:
 
 Both passed again on the real inputs (8 chains shifted through, no unknown
 control output).
+
+The checks added for the closure and the hand-off were each run once on a bad
+input too, and failed as they should:
+
+- SLVT share (``make vt-check``), on a copy of the partition's final netlist
+  with every LVT cell renamed to its SLVT twin: ``FAIL SLVT share lbt_subband:
+  33,033 of 33,170 cells (99.6%), limit 25%`` and the die at 80.8%, ``1 passed,
+  2 failed``; an unknown cell, an empty module, a garbled statement and a
+  missing file each gave ``0 passed, 1 failed``;
+- memory map (``make memmap-check``), with the map's bank bits swapped
+  (``MEMMAP_ARGS=+swap_bank_bits``): ``memory map: 1344 words checked, 960
+  mismatches, 4800 unloaded words, 240 written`` and ``MEMMAP FAIL: 1200
+  errors``;
+- lane counts (``make lanes-latency``), with the conversion slot cut from 24 to
+  14 cycles (``CONVERT_CYCLES=14``): ``lanes 8, smallest -1 cycles``, while
+  32 lanes kept 11;
+- hand-off constraints, with a copy of the partition's functional SS SDC whose
+  east outputs carry 290 ps instead of 300: ``fail: func SS: 51 endpoints
+  differ, the most 10.000 ps at eng_mant[28]``.
+
