@@ -19,7 +19,7 @@ create_clock -name ring_clk -period 5000.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 150.0000 ring_clk
 set_clock_uncertainty -hold 8.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_threshold.g_beam[65].sb_value[19]$_DFF_P_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_threshold.g_beam[37].wb_value[30]$_DFF_P_/CLK}] [get_ports {\
     chz_data[0] chz_data[100] chz_data[101] chz_data[102] chz_data[103] chz_data[104] chz_data[105] chz_data[106] \
     chz_data[107] chz_data[108] chz_data[109] chz_data[10] chz_data[110] chz_data[111] chz_data[112] chz_data[113] \
     chz_data[114] chz_data[115] chz_data[116] chz_data[117] chz_data[118] chz_data[119] chz_data[11] chz_data[120] \
@@ -129,7 +129,7 @@ set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference
     scan_in[49] scan_in[4] scan_in[50] scan_in[51] scan_in[52] scan_in[53] scan_in[54] scan_in[55] \
     scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[5] scan_in[60] scan_in[61] scan_in[62] \
     scan_in[6] scan_in[8] scan_in[9] test_mode}]
-set_input_delay 335.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[65].sb_value[19]$_DFF_P_/CLK}] [get_ports {\
+set_input_delay 335.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[37].wb_value[30]$_DFF_P_/CLK}] [get_ports {\
     chz_data[0] chz_data[100] chz_data[101] chz_data[102] chz_data[103] chz_data[104] chz_data[105] chz_data[106] \
     chz_data[107] chz_data[108] chz_data[109] chz_data[10] chz_data[110] chz_data[111] chz_data[112] chz_data[113] \
     chz_data[114] chz_data[115] chz_data[116] chz_data[117] chz_data[118] chz_data[119] chz_data[11] chz_data[120] \
@@ -227,7 +227,7 @@ set_input_delay 335.0000 -clock [get_clocks {core_clk}] -max -add_delay -referen
     chz_data[86] chz_data[87] chz_data[88] chz_data[89] chz_data[8] chz_data[90] chz_data[91] chz_data[92] \
     chz_data[93] chz_data[94] chz_data[95] chz_data[96] chz_data[97] chz_data[98] chz_data[99] chz_data[9] \
     chz_slot chz_valid[0] chz_valid[1] chz_valid[2] chz_valid[3] chz_valid[4] chz_valid[5]}]
-set_input_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[65].sb_value[19]$_DFF_P_/CLK}] [get_ports {\
+set_input_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[37].wb_value[30]$_DFF_P_/CLK}] [get_ports {\
     cot_data[0] cot_data[10] cot_data[11] cot_data[12] cot_data[13] cot_data[14] cot_data[15] cot_data[16] \
     cot_data[17] cot_data[18] cot_data[19] cot_data[1] cot_data[20] cot_data[21] cot_data[22] cot_data[23] \
     cot_data[24] cot_data[25] cot_data[26] cot_data[27] cot_data[28] cot_data[29] cot_data[2] cot_data[30] \
@@ -240,21 +240,21 @@ set_input_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -referen
     scan_in[48] scan_in[49] scan_in[4] scan_in[50] scan_in[51] scan_in[52] scan_in[53] scan_in[54] \
     scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[5] scan_in[60] scan_in[61] \
     scan_in[62] scan_in[6] scan_in[8] scan_in[9] test_mode}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_head.result_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_head.held_data[31]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[10] ring_in_data[11] ring_in_data[12] ring_in_data[13] ring_in_data[14] ring_in_data[15] ring_in_data[16] \
     ring_in_data[17] ring_in_data[18] ring_in_data[19] ring_in_data[1] ring_in_data[20] ring_in_data[21] ring_in_data[22] ring_in_data[23] \
     ring_in_data[24] ring_in_data[25] ring_in_data[26] ring_in_data[27] ring_in_data[28] ring_in_data[29] ring_in_data[2] ring_in_data[30] \
     ring_in_data[31] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] ring_in_data[7] ring_in_data[8] ring_in_data[9] \
     ring_in_sop ring_in_valid scan_in[15] scan_in[23] scan_in[31] scan_in[39] scan_in[47] scan_in[63] \
     scan_in[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_head.result_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_input_delay 2500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_head.held_data[31]$_DFFE_PP_/CLK}] [get_ports {\
     ring_in_data[0] ring_in_data[10] ring_in_data[11] ring_in_data[12] ring_in_data[13] ring_in_data[14] ring_in_data[15] ring_in_data[16] \
     ring_in_data[17] ring_in_data[18] ring_in_data[19] ring_in_data[1] ring_in_data[20] ring_in_data[21] ring_in_data[22] ring_in_data[23] \
     ring_in_data[24] ring_in_data[25] ring_in_data[26] ring_in_data[27] ring_in_data[28] ring_in_data[29] ring_in_data[2] ring_in_data[30] \
     ring_in_data[31] ring_in_data[3] ring_in_data[4] ring_in_data[5] ring_in_data[6] ring_in_data[7] ring_in_data[8] ring_in_data[9] \
     ring_in_sop ring_in_valid scan_in[15] scan_in[23] scan_in[31] scan_in[39] scan_in[47] scan_in[63] \
     scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_threshold.g_beam[65].sb_value[19]$_DFF_P_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_threshold.g_beam[37].wb_value[30]$_DFF_P_/CLK}] [get_ports {\
     cot_ready res_tdata[0] res_tdata[100] res_tdata[101] res_tdata[102] res_tdata[103] res_tdata[104] res_tdata[105] \
     res_tdata[106] res_tdata[107] res_tdata[108] res_tdata[109] res_tdata[10] res_tdata[110] res_tdata[111] res_tdata[112] \
     res_tdata[113] res_tdata[114] res_tdata[115] res_tdata[116] res_tdata[117] res_tdata[118] res_tdata[119] res_tdata[11] \
@@ -279,7 +279,7 @@ set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -referenc
     scan_out[45] scan_out[46] scan_out[48] scan_out[49] scan_out[4] scan_out[50] scan_out[51] scan_out[52] \
     scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[5] \
     scan_out[60] scan_out[61] scan_out[62] scan_out[6] scan_out[8] scan_out[9]}]
-set_output_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[65].sb_value[19]$_DFF_P_/CLK}] [get_ports {\
+set_output_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_threshold.g_beam[37].wb_value[30]$_DFF_P_/CLK}] [get_ports {\
     cot_ready res_tdata[0] res_tdata[100] res_tdata[101] res_tdata[102] res_tdata[103] res_tdata[104] res_tdata[105] \
     res_tdata[106] res_tdata[107] res_tdata[108] res_tdata[109] res_tdata[10] res_tdata[110] res_tdata[111] res_tdata[112] \
     res_tdata[113] res_tdata[114] res_tdata[115] res_tdata[116] res_tdata[117] res_tdata[118] res_tdata[119] res_tdata[11] \
@@ -304,14 +304,14 @@ set_output_delay 300.0000 -clock [get_clocks {core_clk}] -max -add_delay -refere
     scan_out[45] scan_out[46] scan_out[48] scan_out[49] scan_out[4] scan_out[50] scan_out[51] scan_out[52] \
     scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[5] \
     scan_out[60] scan_out[61] scan_out[62] scan_out[6] scan_out[8] scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_head.result_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_head.held_data[31]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[10] ring_out_data[11] ring_out_data[12] ring_out_data[13] ring_out_data[14] ring_out_data[15] ring_out_data[16] \
     ring_out_data[17] ring_out_data[18] ring_out_data[19] ring_out_data[1] ring_out_data[20] ring_out_data[21] ring_out_data[22] ring_out_data[23] \
     ring_out_data[24] ring_out_data[25] ring_out_data[26] ring_out_data[27] ring_out_data[28] ring_out_data[29] ring_out_data[2] ring_out_data[30] \
     ring_out_data[31] ring_out_data[3] ring_out_data[4] ring_out_data[5] ring_out_data[6] ring_out_data[7] ring_out_data[8] ring_out_data[9] \
     ring_out_sop ring_out_valid scan_out[15] scan_out[23] scan_out[31] scan_out[39] scan_out[47] scan_out[63] \
     scan_out[7]}]
-set_output_delay 2500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_head.result_address[5]$_DFFE_PP_/CLK}] [get_ports {\
+set_output_delay 2500.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_head.held_data[31]$_DFFE_PP_/CLK}] [get_ports {\
     ring_out_data[0] ring_out_data[10] ring_out_data[11] ring_out_data[12] ring_out_data[13] ring_out_data[14] ring_out_data[15] ring_out_data[16] \
     ring_out_data[17] ring_out_data[18] ring_out_data[19] ring_out_data[1] ring_out_data[20] ring_out_data[21] ring_out_data[22] ring_out_data[23] \
     ring_out_data[24] ring_out_data[25] ring_out_data[26] ring_out_data[27] ring_out_data[28] ring_out_data[29] ring_out_data[2] ring_out_data[30] \
