@@ -624,6 +624,15 @@ module lbt_tb;
     return at > core_reset_start + 80 * core_period && at < release_time;
   endfunction
 
+  // Every ring node refuses once the announcement is through the pin synchronizer, the two
+  // registers to the partitions, two more core registers in the node's level and the two
+  // flops into the ring domain. The bench allows eight core cycles for the core part.
+  function automatic bit core_reset_surely_announced(realtime at);
+    realtime release_time;
+    release_time = core_rst_n ? core_reset_end : 1.0e18;
+    return at > core_reset_start + 8 * core_period + 2 * ring_period && at < release_time;
+  endfunction
+
   task automatic core_reset_pulse(int cycles);
     @(negedge core_clk);
     #(random_range(0, 500) * 0.001);
@@ -1951,9 +1960,9 @@ module lbt_tb;
       if (outcome != OUTCOME_ACCEPTED)
         continue;
 
-      if (core_logic_surely_in_reset(pass_time - ring_period) && core_logic_surely_in_reset(pass_time + ring_period))
-        error($sformatf("a request (kind %0d, entered at %t) was accepted while the core was in reset",
-                        kind, entry_time));
+      if (core_reset_surely_announced(pass_time - ring_period))
+        error($sformatf("a request (kind %0d, entered at %t) reached its node %.1f ns after core_rst_n fell and was accepted",
+                        kind, entry_time, pass_time - ring_period - core_reset_start));
       early = pass_time + ring_period < core_reset_start || core_reset_start < 0;
       late = core_rst_n && pass_time - ring_period > core_reset_end && core_reset_end > core_reset_start;
       if (!early && !late)
@@ -1980,6 +1989,63 @@ module lbt_tb;
     end
   endtask
 
+  // One core reset after one or two writes into the top's node and one partition's node, with
+  // a request that reaches its node 18 to 25 ns after core_rst_n falls. That request must be
+  // refused, and neither node may carry out its last write again after the release.
+  task automatic core_reset_trial(int subband, int index);
+    logic [1:0] outcome;
+    logic [31:0] value;
+    bit lost;
+    realtime entry_time;
+    realtime decision;
+    realtime lead;
+    int hop;
+    int beam;
+    int address;
+
+    // Odd and even transfer counts in turn, so that the handshake stands in both phases
+    beam = 96 + index;
+    address = index;
+    for (int i = 0; i <= index % 2; i++) begin
+      reg_write(0, REG_THR_SB + 16'(beam), random32());
+      cb_write(subband, address, cb_now[subband][address]);
+    end
+    wait_cycles(200);
+
+    // Every hop's header reaches its node on the eighth ring edge from here
+    hop = index % 2 == 0 ? 0 : subband + 1;
+    lead = random_range(19000, 25000) * 0.001;
+    @(posedge ring_clk);
+    fork
+      begin
+        #(8 * ring_period - lead);
+        core_reset_pulse(136);
+      end
+      begin
+        repeat (7 - hop) @(posedge ring_clk);
+        if (hop == 0)
+          ring_once(OP_WRITE, 0, REG_THR_SB + 16'(beam), {64'd0, random32()}, outcome, value, lost, entry_time);
+        else
+          ring_once(OP_CB_WRITE, hop, 16'(address), cb_now[subband][address], outcome, value, lost, entry_time);
+      end
+    join
+    decision = entry_time + hop * ring_period;
+    if (!core_reset_surely_announced(decision))
+      error($sformatf("the request to hop %0d reached its node %.1f ns after core_rst_n fell, outside the trial's window",
+                      hop, decision - core_reset_start));
+    else if (lost || outcome !== OUTCOME_REFUSED)
+      error($sformatf("hop %0d gave %s to a request that reached it %.1f ns after core_rst_n fell, expected refused",
+                      hop, lost ? "no outcome" : $sformatf("outcome %0d", outcome), decision - core_reset_start));
+
+    wait_cycles(200);
+    reg_read(0, REG_THR_SB + 16'(beam), value);
+    if (value !== RESET_THR)
+      error($sformatf("THR_SB of beam %0d reads %h after a core reset, expected %h", beam, value, RESET_THR));
+    reg_read(subband + 1, REG_CB_COUNT, value);
+    if (value[15:0] !== 16'd0)
+      error($sformatf("CB_COUNT of sub-band %0d reads %0d after a core reset, expected 0", subband, value[15:0]));
+  endtask
+
   task automatic run_core_reset();
     int beams [$];
     int reset_cycles;
@@ -1989,6 +2055,7 @@ module lbt_tb;
     realtime entry_time;
     logic [31:0] first_value;
     int completed;
+    int subband;
     beams = '{0, 5, 127};
     load_codebook_file(1);
     setup_short_windows();
@@ -2063,6 +2130,11 @@ module lbt_tb;
       check_reg(0, REG_COT_PAIR + 16'(i), 0, 32'h8000_0000);
     check_codebook_counts();
     settle_thresholds();
+
+    // Requests around short core resets
+    subband = random_range(0, SUBBANDS - 1);
+    for (int i = 0; i < 4; i++)
+      core_reset_trial(subband, i);
 
     // Full function with the kept codebook
     setup_short_windows();
@@ -2216,6 +2288,8 @@ module lbt_tb;
   task automatic run_ring_reset();
     int beams [$];
     logic [31:0] value;
+    int subband;
+    int number;
     beams = '{0, 5, 127};
     load_codebook_file(1);
     setup_short_windows();
@@ -2264,7 +2338,33 @@ module lbt_tb;
     check_codebook_counts();
     check_cot_registers(beams);
 
-    // Every word that a trial wrote has been put back by its probe, so beam 5 is exact again
+    // A ring reset while a codebook write waits for its bank. The stream is held so that the
+    // scan stays in bank 0. The waiting write to beam 6 may be dropped, but the write to beam 5
+    // of the same partition, accepted after the release, must land once the bank is free. The
+    // first round meets the reset in whichever phase the toggles stand. The ring reset returns
+    // them to 0 and each round makes three transfers into the node, so the second round always
+    // meets it with the request toggle raised.
+    subband = random_range(0, SUBBANDS - 1);
+    for (int round = 0; round < 2; round++) begin
+      number = int'(slot_next);
+      ready_mode = READY_LOW;
+      slot_plan = '{3 + round};
+      wait_scan_start(number);
+      wait_cycles(200);
+      ring_until_accepted(OP_CB_WRITE, subband + 1, 16'(8 * 6 + round), cb_file[1][subband][8 * 6 + round], value);
+      cb_uncertain(subband, 8 * 6 + round, cb_file[1][subband][8 * 6 + round]);
+      cb_count_high[subband]++;
+      wait_cycles(50);
+      ring_reset_pulse(16);
+      cb_write(subband, 8 * 5 + round, other_version(subband, 8 * 5 + round));
+      wait_cycles(100);
+      ready_mode = READY_ALWAYS;
+      drain();
+      check_codebook_counts();
+    end
+
+    // Every word that a trial wrote has been put back by its probe, and the writes after the
+    // held resets are certain, so beam 5 is exact again
     settle_codebook();
     slot_plan = '{2};
     drain();
