@@ -67,9 +67,11 @@ Findings
        has started to ignore the handshake and hold its acknowledge at 0.
      - ``ring_reset``: ring reset at its minimum length after odd and even
        transfer counts and in each cycle of a transfer; no register or codebook
-       word changes. Fault r5_ring_reset_one_side (the core half not told of the
-       ring reset) is caught by no run, because the held request is cleared to
-       operation 0 with the toggle and every core completes that without effect.
+       word changes. Two more ring resets come while a codebook write waits for
+       its bank, and a write to the same partition accepted after the release
+       must land. Fault r5_ring_reset_one_side (faults check) loses that write,
+       because the core half completes the waiting write as if it were the new
+       one.
    * - R6
      - A core reset alone leaves the ring seeing a free buffer (a write accepted
        while the core is in reset), or a pending toggle that replays the last
@@ -79,9 +81,11 @@ Findings
        applied, and clears its own half of the handshake while the core reset is
        applied. The minimum core reset is 136 core cycles.
      - ``core_reset``: core reset in mid-traffic and an access in the first cycle
-       after it; refused writes are marked, none is replayed; fault
-       r6_accept_in_core_reset (faults check). Fault r6_core_reset_keeps_toggle,
-       which replays the last request after the reset, is caught by no run.
+       after it; refused writes are marked, none is replayed. Four short core
+       resets each come 200 core cycles after one or two writes into the top
+       and one partition, and ``THR_SB`` and ``CB_COUNT`` must then read their
+       reset values. Faults r6_accept_in_core_reset and r6_core_reset_keeps_toggle
+       (faults check).
    * - R7
      - An entry takes at least 216 cycles to load and a scan spends 8 cycles on a
        beam, so a scan can read six new words and two old ones.
@@ -169,7 +173,7 @@ Second review
      - serious
      - The core reset is announced to the ring domain and applied to the core
        logic 32 core cycles later; the ring refuses from the announcement on.
-     - ``core_reset``, which does not catch fault s4_refuse_from_apply (refusal
-       only from the applied reset). Its check for requests accepted in reset
-       starts 80 core cycles after the pin, later than the ring starts to refuse
-       even with the fault.
+     - ``core_reset``: no request may be accepted that reaches its node more
+       than 8 core cycles and 2 ring cycles after ``core_rst_n`` falls, and each
+       short core reset meets a request 18 to 25 ns after the pins fall; fault
+       s4_refuse_from_apply (faults check).
