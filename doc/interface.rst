@@ -60,9 +60,13 @@ While the core reset is applied:
 - the ring stages go on forwarding packets, and the ring node of that level
   marks each request for its core as refused.
 
-A write that was accepted before the reset reached the ring domain may be
-lost. The host reloads thresholds and configuration after a core reset in any
-case, because they return to their reset values.
+Until the reset is applied, the core logic runs as usual: a running scan goes
+on and its packets leave the result stream. From 16 ns after ``core_rst_n``
+falls at the pins until it rises, every node refuses each request for its
+core. A write that was accepted before that may be lost, but a request
+accepted before a core reset is never carried out after ``core_rst_n`` rises.
+The host reloads thresholds and configuration after a core reset in any case,
+because they return to their reset values.
 
 Ring reset
 ~~~~~~~~~~
