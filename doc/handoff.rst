@@ -78,8 +78,8 @@ same corner, netlist, SPEF, derates and analysis settings. It compares the
 worst and total slack of setup and hold, the warnings of the timer's
 constraint check and the slack of every endpoint by name. The comparison is
 written to ``build/<level>/reports/handoff_<mode>.txt``, and the target fails
-on any difference over 0.001 ps. On the current build (partition of P3, top
-of T4) every endpoint agreed:
+on any difference over 0.001 ps. In the release run (one ``make signoff`` of
+commit ``d42f15e``) every endpoint agreed:
 
 =========== ====== ======== ============= ============ ===========
 level       mode   corner   setup WNS     hold WNS     endpoints
@@ -90,12 +90,12 @@ lbt_subband func   FF       +314.542 ps   +3.551 ps    25,333
 lbt_subband shift  SS       +560.800 ps   +14.593 ps   25,333
 lbt_subband shift  TT       +618.667 ps   +9.499 ps    25,333
 lbt_subband shift  FF       +650.527 ps   +3.551 ps    25,333
-lbt_top     func   SS       +11.007 ps    +15.639 ps   62,359
-lbt_top     func   TT       +131.082 ps   +7.676 ps    62,359
-lbt_top     func   FF       +194.587 ps   +3.174 ps    62,359
-lbt_top     shift  SS       +504.993 ps   +15.639 ps   62,359
-lbt_top     shift  TT       +577.641 ps   +7.676 ps    62,359
-lbt_top     shift  FF       +618.922 ps   +3.174 ps    62,359
+lbt_top     func   SS       +28.080 ps    +15.667 ps   62,359
+lbt_top     func   TT       +132.737 ps   +10.149 ps   62,359
+lbt_top     func   FF       +200.411 ps   +4.466 ps    62,359
+lbt_top     shift  SS       +505.310 ps   +15.667 ps   62,359
+lbt_top     shift  TT       +578.076 ps   +10.149 ps   62,359
+lbt_top     shift  FF       +619.225 ps   +4.466 ps    62,359
 =========== ====== ======== ============= ============ ===========
 
 These sessions use the flow's own extraction, so their slack is not the
@@ -174,8 +174,8 @@ Clocks
 
 ``core_clk`` runs at 740.7 ps (1.35 GHz) and ``ring_clk`` at 5.0 ns. The two
 are asynchronous, and in scan shift both run at 10 ns. The tables give the
-insertion delay from the clock port to the registers' clock pins on the
-current build (flow extraction, final stage reports), as minimum, mean and
+insertion delay from the clock port to the registers' clock pins in the
+release run (flow extraction, final stage reports), as minimum, mean and
 maximum over the registers. Macros are left out of the means.
 
 ============ ========== ========================= =========================
@@ -183,8 +183,8 @@ level        clock      SS                        FF
 ============ ========== ========================= =========================
 lbt_subband  core_clk   164.6, 174.7, 189.0 ps    96.1, 103.9, 113.3 ps
 lbt_subband  ring_clk   63.9, 65.6, 67.9 ps       38.9, 40.9, 43.2 ps
-lbt_top      core_clk   338.2, 358.1, 393.2 ps    200.6, 214.8, 235.4 ps
-lbt_top      ring_clk   239.6, 245.9, 249.4 ps    147.0, 151.0, 152.9 ps
+lbt_top      core_clk   344.0, 368.8, 408.2 ps    204.3, 222.8, 242.6 ps
+lbt_top      ring_clk   237.1, 243.6, 248.3 ps    145.5, 149.6, 151.1 ps
 ============ ========== ========================= =========================
 
 Inside the partition the SRAM clock pins arrive 12.5 to 20.5 ps ahead of the
@@ -198,16 +198,18 @@ partition's register mean from the top's register mean, at SS.
 ========== ================== ================= ================== =================
 instance   core_clk at pin    core_clk offset   ring_clk at pin    ring_clk offset
 ========== ================== ================= ================== =================
-u_sb0      168.4 ps           -18.6 ps          167.4 ps           -15.7 ps
-u_sb1      181.9 ps           -5.7 ps           177.2 ps           -6.1 ps
-u_sb2      188.7 ps           +3.4 ps           175.1 ps           -8.0 ps
-u_sb3      169.6 ps           -17.0 ps          171.0 ps           -10.2 ps
-u_sb4      173.2 ps           -13.3 ps          180.0 ps           -1.2 ps
-u_sb5      175.6 ps           -11.3 ps          171.7 ps           -11.4 ps
+u_sb0      181.6 ps           -16.3 ps          171.0 ps           -9.8 ps
+u_sb1      195.7 ps           -2.7 ps           178.9 ps           -2.1 ps
+u_sb2      199.2 ps           +3.0 ps           173.6 ps           -7.1 ps
+u_sb3      182.2 ps           -15.2 ps          174.7 ps           -4.3 ps
+u_sb4      185.9 ps           -11.3 ps          181.7 ps           +2.8 ps
+u_sb5      186.2 ps           -11.5 ps          170.1 ps           -10.7 ps
 ========== ================== ================= ================== =================
 
-At FF the core_clk offsets lie between -3.5 and +9.6 ps and the ring_clk
-offsets between -5.1 and +0.8 ps.
+At FF the core_clk offsets lie between -2.4 and +11.5 ps and the ring_clk
+offsets between -3.7 and +5.0 ps. The west strip's 775 port registers have a
+tree of their own with a trunk from the core_clk port (see the block plan), and
+lie within 6 ps of each other at every corner.
 
 Supply
 ------
@@ -338,15 +340,14 @@ goals       lbt_subband      no goal has a bound
 Sizes
 -----
 
-The large views come from the release run. The sizes below are from the
-current build (partition of P3, top of T4) and will change with the next top
-layout.
+The large views come from the release run, one ``make signoff`` of commit
+``d42f15e`` on a clean clone.
 
 ============================ ================= ==================
 file                         lbt_subband       lbt_top
 ============================ ================= ==================
-GDS                          46,363,518 bytes  188,156,882 bytes
-DEF                          41,716,148 bytes  150,458,304 bytes
-Verilog netlist              8,539,348 bytes   44,649,081 bytes
-SPEF, each corner            36,850,671 bytes  76,093,456 bytes
+GDS                          46,363,518 bytes  188,800,830 bytes
+DEF                          41,716,148 bytes  151,114,466 bytes
+Verilog netlist              8,539,348 bytes   44,720,799 bytes
+SPEF, each corner            36,850,671 bytes  76,815,159 bytes
 ============================ ================= ==================
