@@ -118,29 +118,29 @@ built = "build/lbt_subband/handoff/lbt_subband_*.sdc"
 [[fault]]
 name = "r1_bank_select_early"
 patch = "tests/faults/r1_bank_select_early.patch"
-fails = "bench:test=acceptance"
+fails = "bench:run/test=acceptance"
 
 [[fault]]
 name = "r2_shared_bank_address"
 patch = "tests/faults/r2_shared_bank_address.patch"
-fails = "bench:test=cbwrite"
+fails = "bench:run/test=cbwrite"
 
 [[fault]]
 name = "r5_ring_reset_one_side"
 patch = "tests/faults/r5_ring_reset_one_side.patch"
-fails = "bench:test=ring_reset"
+fails = "bench:run/test=ring_reset"
 
 [[fault]]
 name = "r6_core_reset_keeps_toggle"
 patch = "tests/faults/r6_core_reset_keeps_toggle.patch"
-fails = "bench:test=core_reset"
+fails = "bench:run/test=core_reset"
 
 [[fault]]
 name = "r6_accept_in_core_reset"
 patch = "tests/faults/r6_accept_in_core_reset.patch"
-fails = "bench:test=core_reset"
+fails = "bench:run/test=core_reset"
 
 [[fault]]
 name = "s4_refuse_from_apply"
 patch = "tests/faults/s4_refuse_from_apply.patch"
-fails = "bench:test=core_reset"
+fails = "bench:run/test=core_reset"

@@ -319,9 +319,9 @@ built = "build/lbt_top/handoff/lbt_top_*.sdc"
 [[fault]]
 name = "r3_two_beat_packet"
 patch = "tests/faults/r3_two_beat_packet.patch"
-fails = "bench:test=acceptance"
+fails = "bench:run/test=acceptance"
 
 [[fault]]
 name = "s1_pause_ignores_scan"
 patch = "tests/faults/s1_pause_ignores_scan.patch"
-fails = "bench:test=rewrite"
+fails = "bench:run/test=rewrite"
