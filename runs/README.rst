@@ -400,6 +400,30 @@ budget alone, and the ECO's repair set those ends apart. The ECO now takes the
 buffers off any input path that misses setup by more than 50 ps and buffers it
 anew.
 
+First release run
+-----------------
+
+The first ``make signoff`` of commit ``d42f15e`` on a clean clone (run M1)
+built both levels in 8 minutes, with layouts byte for byte equal to those of
+the working build, and the project's own checks all passed. The partition's
+whole sign-off (S4) then failed on one check::
+
+    PASS  rebuilt      10 of 10 items passed
+    PASS  record       22 of 22 items passed
+    FAIL  faults       0 of 6 items passed, 1514 s
+            fail r1_bank_select_early: no item of bench:test=acceptance went from pass to fail
+            (fail run/test=acceptance: BENCH FAIL: 28 errors, ... beam 31 sub-band 0: mantissa
+            68586319, model 57760541)
+    SIGNOFF FAIL lbt_subband (not signed off): 29 passed; failed: faults
+
+Every planted fault was caught, each by the run that the review table names,
+but the configuration named the bench items ``test=NAME`` where the sign-off
+spells them ``run/test=NAME``, so no item matched. The names were corrected,
+the top's sign-off of M1 was stopped a few minutes in, and the release was run
+again from the start. ``make signoff`` now runs both levels' sign-offs side by
+side, since the top's levels check is the command's last and the partition's
+whole run is the shorter.
+
 Flow gate on a stale pending row
 --------------------------------
 
