@@ -17,10 +17,10 @@ run() {
     tail -n 40 "build/signoff_all/$name.log"
 }
 
-# The sign-off runs with the release bars unless SIGNOFF_FLAGS says otherwise. The two levels'
-# sign-offs and the project's own checks run side by side. The top's levels check, which reads
-# the partition's report, is the command's last check, and the partition's whole run is the
-# shorter, so it has ended by then; the levels check fails if it has not.
+# The sign-off runs with the release bars unless SIGNOFF_FLAGS says otherwise. The project's own
+# checks run beside the sign-offs. The top's power, IR and levels checks read the partition's
+# report, so the top's sign-off starts only once the partition's has ended; run side by side in
+# the second release run, they found no report and failed.
 flags=${SIGNOFF_FLAGS---release}
 started=$SECONDS
 
@@ -40,13 +40,9 @@ own_checks() {
 own_checks > build/signoff_all/own_checks.txt 2>&1 &
 checks=$!
 
-run signoff-lbt_subband signoff run signoff/lbt_subband.toml $flags -j 6 > build/signoff_all/partition.txt 2>&1 &
-partition=$!
-run signoff-lbt_top signoff run signoff/lbt_top.toml $flags -j 6
+run signoff-lbt_subband signoff run signoff/lbt_subband.toml $flags -j 8
+run signoff-lbt_top signoff run signoff/lbt_top.toml $flags -j 8
 
-wait $partition || status=1
-grep -q "^FAIL signoff-lbt_subband" build/signoff_all/partition.txt && status=1
-cat build/signoff_all/partition.txt
 wait $checks || status=1
 cat build/signoff_all/own_checks.txt
 echo "make signoff: $((SECONDS - started)) s, $([ $status -eq 0 ] && echo passed || echo failed)"
