@@ -26,9 +26,10 @@ lbt_top,bench_workload_cycles_per_slot,6750
 lbt_top,bench_workload_end_ns,73829
 lbt_top,bench_workload_slots,4
 lbt_top,bench_workload_start_ns,54040
-lbt_top,cell_area_um2,8836.85
+lbt_top,cell_area_um2,8934.61
 lbt_top,core_area_um2,131584
 lbt_top,die_area_um2,133252
+lbt_top,die_aspect,2
 lbt_top,excepted_endpoints,356
 lbt_top,exceptions,12
 lbt_top,hold_slack_ns,0.000681
