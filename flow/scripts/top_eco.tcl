@@ -156,46 +156,6 @@ proc cell_nets {inst} {
 
 set drc_report $reports/5_3_route_drc.rpt
 
-# Buffer chains on far misses
-# The flow's own mode bounds the scan inputs by the shift budget alone, so the hold repairs of the
-# tree and route stages strung up to ten buffers from scan_in[0] to [3] into u_sb0 (373 ps at the
-# slow corner, against 194 in sign-off's mode), and repair_timing then sets such ends apart. The
-# buffers on a path from an input that misses setup by more than this are taken off, and the
-# rounds below buffer it anew. This comes ahead of the port buffers, which otherwise found the
-# ports buffered and left scan_in[0], [2] and [3] bare once the chains were gone.
-set chain_pins {}
-set chain_buffers {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-        -slack_max [expr {-1e-12 * $eco_chain_slack}]] {
-    if {![get_property [get_property $path startpoint] is_port]} continue
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} continue
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_buffer] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-            dict set chain_buffers [get_full_name $cell] 1
-        }
-    }
-    lappend chain_pins [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}
-if {[dict size $chain_buffers]} {
-    global_route -start_incremental
-    remove_buffers {*}[dict keys $chain_buffers]
-    global_route -end_incremental
-    set chain_nets {}
-    foreach name $chain_pins {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports $name]
-        }
-        lappend chain_nets [get_full_name [get_nets -of_objects $pin]]
-    }
-    route_anew [lsort -unique $chain_nets]
-    set drc_report $reports/5_4_eco_drc.rpt
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
-}
-puts "top eco: [dict size $chain_buffers] buffers taken off [expr {[llength $chain_pins] / 2}] paths that missed by more than $eco_chain_slack ps"
-
 # Port buffers
 # Sign-off wants a buffer at every port that switches. The repairs leave some ports (68 at the
 # first sign-off, core_rst_n and cot_data among them) wired straight to their logic, and only
@@ -238,6 +198,44 @@ if {[dict size $buffered]} {
     set drc_report $reports/5_4_eco_drc.rpt
     extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 }
+
+# Buffer chains on far misses
+# The flow's own mode bounds the scan inputs by the shift budget alone, so the hold repairs of the
+# tree and route stages strung up to ten buffers from scan_in[0] to [3] into u_sb0 (373 ps at the
+# slow corner, against 194 in sign-off's mode), and repair_timing then sets such ends apart. The
+# buffers on a path from an input that misses setup by more than this are taken off, and the
+# rounds below buffer it anew.
+set chain_pins {}
+set chain_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max [expr {-1e-12 * $eco_chain_slack}]] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_buffer] && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            dict set chain_buffers [get_full_name $cell] 1
+        }
+    }
+    lappend chain_pins [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+if {[dict size $chain_buffers]} {
+    global_route -start_incremental
+    remove_buffers {*}[dict keys $chain_buffers]
+    global_route -end_incremental
+    set chain_nets {}
+    foreach name $chain_pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports $name]
+        }
+        lappend chain_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    route_anew [lsort -unique $chain_nets]
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+}
+puts "top eco: [dict size $chain_buffers] buffers taken off [expr {[llength $chain_pins] / 2}] paths that missed by more than $eco_chain_slack ps"
 
 # Timing, while ends miss
 # The nets of new, resized and moved cells are routed anew, since wire left from before ended in
