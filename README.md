@@ -11,118 +11,178 @@ beam scheduler.
 
 ![Routed top level](doc/images/lbt_top_routed.png)
 
-**Status: SIGNOFF PASS at both levels.** Both levels are rebuilt from RTL
-with an empty build folder, routed at full size with no router DRC violation,
-and merged to GDS. The partition (`lbt_subband`) and the top (`lbt_top`) each
-give SIGNOFF PASS in a whole sign-off run, the top's levels check reading the
-partition's run, and the project's own scripts pass on the same layouts.
-These steps were run one by one, in the order that `make signoff` runs them;
-a single `make signoff` call from a clean checkout has not been run yet. The
-RTL is frozen (see below). Figures that rest on the SRAMs' typical-only
+## Release 1.0
+
+Release 1.0 is prepared at commit `b3a2fb9` and is **not signed off at the
+top**. One `make signoff` of that commit on a clean clone with an empty build
+folder (run M2 in `runs/README.rst`, 6,977 s) gave:
+
+- the partition, whole sign-off S6 with the release bars: **SIGNOFF PASS**, 30
+  checks, with every planted fault caught and the record compared;
+- the top, whole sign-off S7 with the release bars: **SIGNOFF FAIL**, 27
+  checks passed. Power, IR drop and levels could not read the partition's
+  report, because M2 ran the two sign-offs side by side and the top's checks
+  read it before the partition's run had written it; `make signoff` runs them
+  one after the other again. Electrical failed on three scan inputs without a
+  port buffer (`scan_in[0]`, `[2]`, `[3]`), which the ECO's rebuffering of
+  far-missing input paths leaves bare. Record failed on the new figure
+  `die_aspect`, now recorded, and on power, which did not run;
+- the project's own checks: all passed.
+
+A second `make signoff` has not been run. An attempt to restore the three port
+buffers (the chain rebuffering moved ahead of the port buffers) gave a slew
+miss at `u_sb0/scan_in[2]` (368 ps against 320) and 14.5 ps of setup in
+sign-off's electrical and slack checks, so the ECO stays as in M2 and the
+port-buffer item stays open. The release note is `doc/release.rst`.
+
+The figures below are from M2. Figures that rest on the SRAMs' typical-only
 views, on their stated power or on the partition's abstract are estimates, as
 the sign-off command notes.
 
 ## Targets and results
 
-Figures are from the runs of commit `6367e29` named in `runs/README.rst`:
-the partition's whole sign-off S2, the top's whole sign-off S3, the flow's
-final stages P3 and T4, and the project's own checks on those layouts.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S2 |
-| | | top +25.8 ps setup, +0.7 ps hold (FF) | S3 |
-| | | flat, both levels: +6.5 ps setup, +3.2 ps hold (FF) | flat timing script on T4 |
-| ring clock | 5.0 ns | met at both levels | S2, S3 |
-| scan shift | 100 MHz | met at both levels; 64 chains shift through | S2, S3, scan shift script |
-| port skew at port registers | 5% of the period (37.0 ps) | partition 10.9 ps, top 35.1 ps (TT) | S2, S3 |
-| partition size | about 45,000 cells | 28,029 cells with 32 lanes | partition synthesis |
-| top size | about 30,000 cells | 33,162 cells | top synthesis |
-| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | floorplan |
+| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S6 |
+| | | top +33.3 ps setup, +4.6 ps hold (FF), both modes | S7 |
+| | | flat, both levels: +26.8 ps setup, +6.4 ps hold (FF), registers | flat timing in M2 |
+| ring clock | 5.0 ns | met at both levels | S6, S7 |
+| scan shift | 100 MHz | met at both levels; 64 chains shift through | S6, S7, scan shift check |
+| port skew at port registers | 5% of the period (37.0 ps), closure target 33 ps | partition 10.9 ps, top 20.8 ps (east column, `u_result_stream.tdata_q[50]`) | S6, S7 |
+| planned size | 28,000 cells per partition (corrected from 45,000), at most 56,000 | 28,029 synthesized, 33,170 placed | S6 |
+| | top about 30,000 cells | 33,156 synthesized, 55,687 placed | S7 |
+| | about 300,000 placed cells in all (not reached with 32 lanes; nothing added) | 201,330 synthesized in all levels (33,156 and 6 x 28,029) | S7 |
+| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | S7 |
 | partition utilization | 63% at start | 62.5% after scan, 63.5% placed | partition floorplan check |
-| outline | width twice the height | 516.24 x 258.12 µm (133,252 µm²) | top floorplan check |
+| outline | 133,252 µm², width over height 1.995 to 2.005 | 516.24 x 258.12 µm, 133,252 µm², 2.000 | S7 goals |
 | channels between partitions | at most 12 µm | 11.98 µm | top floorplan check |
 | keep-out | no cells, no M1 to M5 wiring | empty, blocked on M1 to M5 | top floorplan and routing checks |
-| SLVT share | at most 25% | 14.5% partition, 6.3% top | floorplan checks |
-| decision latency | at most 1,150 cycles | 1,068 cycles | testbench, S2 and S3 |
-| power over the workload | not bounded | partition 33.24 mW, of which macros 22.15 mW; top 209.7 mW, of which the six partitions 199.4 mW | S2, S3 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.263%; top 1.83% VDD, 1.72% VSS, fed at the bumps | S2, S3 |
-| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S2, S3 |
-| mutants caught | all at least 85%, control at least 70% | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S2, S3 |
-| router DRC, DRC deck, LVS | clean | partition clean; top clean | S2, S3 |
+| SLVT share | at most 25% | partition 10.4%, top's own cells 9.6%, whole die 10.3% | `make vt-check` in M2 |
+| decision latency | at most 1,150 cycles | 1,068 cycles at 32 lanes; 1,068 at 16 and at 8 | bench in S6 and S7; `make lanes-latency` in M2 |
+| static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top not read in M2 (no partition report); S3 read 1.83% and 1.72% on the earlier layout | S6, S7 |
+| power over the workload | not bounded | partition 33.24 mW (macros 22.15 mW); top not read in M2; S3 read 209.7 mW on the earlier layout | S6, S7 |
+| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S6, S7 |
+| mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S6, S7 |
+| planted faults | each caught | partition 6 of 6, top 2 of 2 | S6, S7 |
+| port buffers | a buffer at every switching port | top: 3 scan inputs bare | S7 (open) |
+| router DRC, DRC deck, LVS | clean | clean at both levels | S6, S7 |
+
+## Deliverables
+
+| deliverable | where |
+|---|---|
+| RTL, one module per file | `rtl/` |
+| testbench and reference model | `tb/`, `model/`, case files in `tests/cases/` |
+| specification, plan, review, verification plan | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`, `doc/verification.rst` |
+| memory map, proved on the RTL | `doc/memory_map.rst`, `make memmap-check` |
+| decision latency in simulation | the bench's `FIGURE decision_latency_cycles`; `make lanes-latency` at 32, 16 and 8 lanes |
+| partition abstract | `handoff/lbt_subband.lef`, `handoff/lbt_subband_{SS,TT,FF}.lib` |
+| constraints by mode and corner, standalone | `handoff/<level>_<mode>_<corner>.sdc`, sources in `constraints/` |
+| top layout and the other views | `make LEVEL=lbt_subband handoff` and `make top-handoff` (GDS, DEF, netlist, SPEF) |
+| hand-off and integration notes | `doc/handoff.rst`, `doc/integration.rst` |
+| sign-off configurations and limits | `signoff/` |
+| runs and their records | `runs/README.rst`, `runs/signoff.csv` |
+| release note | `doc/release.rst` |
+
+The committed LEF, Liberty and SDC files are proved equal to the rebuilt ones
+by the sign-off's rebuilt check at each level.
 
 ## Closed and open
 
-Closed by the sign-off command at both levels, in its whole runs S2 and S3:
-lock, design, size, structure, bench, coverage, mutants, gate-level
-simulation, equivalence, RTL match, crossings, placement, macros, grid,
-routing, parasitics, corners, slack, clocks, electrical, constraints, SDC,
-exceptions, power, IR drop, DRC and LVS, and at the top the levels check and
-the decision latency goal. Closed by the project's own checks on the same
-layouts: equivalence of each final netlist with the RTL, scan shift through
-all 64 chains, four-state reset, the floorplan, scan and routing targets, and
-flat timing across the hierarchy (+6.5 ps setup at SS, +3.2 ps hold at FF).
-`signoff/pending` is empty.
+Closed by the sign-off command in M2, with the release bars: every check of
+the partition (S6), and at the top (S7) lock, design, size, structure, bench,
+coverage, mutants, gate-level simulation, equivalence, RTL match, crossings,
+placement, macros, grid, routing, parasitics, corners, slack, clocks,
+constraints, SDC, exceptions, DRC and LVS, rebuilt views, planted faults and
+the goals (decision latency, die area and aspect). Open at the top: power, IR
+drop, levels, electrical (three port buffers) and record, as above. Closed by the project's own checks in the same
+run: equivalence of each final netlist with the RTL, scan shift through all 64
+chains, four-state reset, the floorplan, scan and routing targets, flat timing
+across the hierarchy, the SLVT share, the memory map on the macro models, and
+the bench at 16 and 8 lanes. `signoff/pending` is empty, so the top's open
+items above are not yet listed there, and the top is not signed off.
 
-Open, or thin:
+Not applicable, with the sign-off's reasons: antenna (the kit has no antenna
+rules, so there is nothing to check or repair; the flow keeps its antenna
+report as a count only), frozen (there is no ECO configuration), and in the
+partition levels and goals (it holds no hardened block and its limits set no
+goal).
 
-- The top's hold margin is 0.7 ps at FF, on a scan link in the energy gather
-  (`u_gather.mant_1[146]` to `u_gather.mant_0[144]`), and its port skew is
-  35.1 ps against 37.0 ps at the sample registers in the west strip. Both
-  pass, with little room for a change of layout.
-- One `make signoff` call from a clean checkout has not been run; the same
-  steps were run one by one.
+The static drops of the two levels add, so each rail's drop is the sum of the
+top's and the partition's: in S2 and S3, on the earlier top layout, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
+
+Open, and what was noticed:
+
+- Mutant survivors, listed with their reasons in the verification plan: the
+  `CB_COUNT` bit 12 at the top (needs 4,096 writes to one partition), the
+  core side's read and command data taken outside their enables at the top,
+  and in the partition the edge registers without their reset and a snapshot
+  start during a conversion. None is shown equivalent: the equivalence checker
+  compares at the pins with free inputs, where each does change an output.
 - One branch of the top is not reached: the choice of the older buffer when
-  both snapshot buffers are full (`scan_pick`), as the verification plan
-  explains. Mutant survivors are listed there too.
+  both snapshot buffers are full (`scan_pick`). No proof that it cannot be
+  reached was found, so it is not excluded.
+- The core reset run's check of refused requests uses a bound of 16 ns from
+  the pin, which the interface now states, and the core reset in that run
+  lands at a fixed beam rather than at a random point of the scan.
 - The DRC deck runs on a sample of windows that the sign-off command draws
   (271 of 1,352 at the top, 36 of 154 in the partition).
-- Power and IR drop rest on the SRAMs' stated 2.5 mW and typical views, and
+- Power and IR drop rest on the SRAMs' stated 2.5 mW and typical views, and on
   activity from a run without cell delays, so they are estimates.
 - The partition's sign-off report gives a utilization of 113.6%. It counts
   the macros' area against a core of 132.35 x 59.4 µm that leaves out the
   macro band. The floorplan check reads 63.5% placed.
+- The top's flow repairs hold against more uncertainty than the SDC's (8 ps
+  more at every register, 18 ps at the west strip), because sign-off's own
+  extraction reads some paths a few ps worse; the run records give the cause.
+
+CI (`.ci/run` on a clean clone of commit `40fe1ec` with an empty `HOME`) ended
+`15 passed, 0 failed` after about 89 minutes, with the first release run
+beside it on the same machine.
 
 ## RTL freeze
 
 The RTL is frozen at commit `e511bf7`. The die outline fixed with it is
 516.24 x 258.12 µm (133,252 µm²), derived in `doc/plan.rst` from the
 synthesized partition at 63% utilization, 12 µm channels, the 10 µm west
-strip, the 78.70 µm east column and the 77.44 x 77.44 µm keep-out. A later
-change to the RTL needs a reason from a report, a review finding or a failing
-test, and its commit names that reason. CI runs coverage from the freeze on.
+strip, the 78.70 µm east column and the 77.44 x 77.44 µm keep-out, and the
+limits hold it as a goal. The RTL has not changed since. A later change needs
+a reason from a report, a review finding or a failing test, named in its
+commit.
 
 ## Building
 
 The project needs the installed tools named in `tools/README.rst` (synthesis,
 place and route, simulation and equivalence), OpenROAD, KLayout, Verilator,
-Python 3 with pytest, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the
-sign-off command `signoff`. `build/` is created by the flow and is not part of
-the repository.
+Python 3 with pytest, ImageMagick for the document pictures, the ASAP7 kit
+under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`.
+`build/` is created by the flow and is not part of the repository.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make LEVEL=lbt_subband setup gds abstract` | partition from RTL to GDS and its abstract |
 | `make top` | top level from RTL to GDS, with the partition's abstract |
-| `make LEVEL=lbt_subband handoff` and `make top-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make LEVEL=lbt_subband handoff` and `make top-handoff` | GDS, DEF, LEF, Liberty, netlist, SPEF and SDC, with the SDC timed against the sign-off SDC |
+| `make LEVEL=lbt_subband handoff-update` and `make top-handoff-update` | copy the text views to `handoff/` |
 | `make LEVEL=<level> checks` | equivalence, scan shift and four-state simulations |
-| `make top-flat` | flat timing of both final netlists with each partition's parasitics, both modes, SS and FF |
-| `make top-readme-picture` | the picture above, from the final top |
-| `make signoff` | both levels from a clean checkout, then the sign-off command on each |
+| `make top-flat` | flat timing of both final netlists with each partition's parasitics |
+| `make vt-check` | SLVT share of each level's final netlist and of the whole die |
+| `make memmap-check`, `make lanes-latency` | the memory map on the macro models, and the bench at 32, 16 and 8 lanes |
+| `make top-readme-picture`, `top-floorplan-picture`, `top-congestion-picture`; `make LEVEL=lbt_subband doc-picture macro-picture congestion-picture` | the pictures under `doc/images/` |
+| `make signoff` | both levels from a clean checkout, the sign-off command on each with the release bars, and the project's own checks |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
-On a clean clone of commit `6367e29` with an empty `HOME`, `.ci/run` ended
-with `15 passed, 0 failed` after 87 minutes, with the top's sign-off running
-beside it on the same machine.
 
 ## Documents
 
-- `doc/plan.rst`: the block plan, with the floorplan, clocking and the derived sizes
+- `doc/plan.rst`: the block plan, with the floorplan as built, clocking and the derived sizes
 - `doc/interface.rst`: ports, registers, packets and reset rules, written to verify from
-- `doc/memory_map.rst`: beam entry to bank, macro, word and bit
-- `doc/design_review.rst`: review findings and what covers each
-- `doc/verification.rst`: the testbench's runs and what each checks
+- `doc/memory_map.rst`: beam entry to bank, macro, word and bit, for the built and the rejected shape
+- `doc/design_review.rst`: review findings, what covers each, and its planted fault
+- `doc/verification.rst`: the testbench's runs, coverage and mutant survivors
+- `doc/handoff.rst`: the views, pins, clocks, supply, scan and resets for the chip team
 - `doc/integration.rst`: notes for the chip integrator and host software
+- `doc/release.rst`: the release note
 - `runs/README.rst`: the table of runs and a record of each that decided something
 - `tools/README.rst`: the tools, their versions and which runs each step
