@@ -424,6 +424,30 @@ again from the start. ``make signoff`` now runs both levels' sign-offs side by
 side, since the top's levels check is the command's last and the partition's
 whole run is the shorter.
 
+Second release run
+------------------
+
+The second ``make signoff``, of commit ``b3a2fb9`` on a clean clone (run M2,
+6,977 s), ran the two sign-offs side by side. The partition's (S6) gave
+``SIGNOFF PASS lbt_subband: 30 passed``, with ``faults 6 of 6`` and ``record
+22 of 22``. The top's (S7) gave::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[2], scan_in[3]
+    ERROR power        error run: macro.report: there is no file build/signoff/lbt_subband/report.json
+    PASS  faults       2 of 2 items passed
+    FAIL  record       fail listed: 1 figures are not in runs/signoff.csv: die_aspect
+    SIGNOFF FAIL lbt_top (not signed off): 27 passed; failed: power, ir, electrical, levels, record
+
+with setup +33.3 ps, hold +4.6 ps and port skew 20.8 ps. The top's power, IR
+and levels checks read the partition's report before its run had ended, so
+``make signoff`` runs the sign-offs in turn again. The three bare ports come
+from the ECO's rebuffering of far-missing input paths, which takes off the
+buffer next to the port after the port buffers are placed. Moving it ahead of
+them gave a slew miss at ``u_sb0/scan_in[2]`` (368 ps against 320) and 14.5 ps
+of setup in sign-off's electrical and slack checks, so it was taken back and
+the item stays open. ``die_aspect`` was recorded by a placement and goals run.
+
 Flow gate on a stale pending row
 --------------------------------
 
