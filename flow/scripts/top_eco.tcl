@@ -164,40 +164,44 @@ set drc_report $reports/5_3_route_drc.rpt
 proc is_buffer {inst} {
     get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer
 }
-set buffered {}
-set nets {}
-foreach name [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }] {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {([$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])
-            && ![is_buffer [$iterm getInst]]} {
-            set bare 1
+proc buffer_bare_ports {buffer_cell} {
+    global block reports drc_report kit
+    set buffered {}
+    set nets {}
+    foreach name [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }] {
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {([$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+                && ![is_buffer [$iterm getInst]]} {
+                set bare 1
+            }
         }
-    }
-    if {!$bare} continue
-    if {![dict size $buffered]} {
-        global_route -start_incremental
-    }
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer \
-        -net_name port_net]
-    set_dont_touch $buffer
-    set inst [sta::sta_to_db_inst $buffer]
-    dict set buffered [$inst getName] $inst
-    lappend nets {*}[cell_nets $inst]
-}
-puts "top eco: [dict size $buffered] port buffers"
-if {[dict size $buffered]} {
-    dict for {name inst} [legalize $buffered] {
+        if {!$bare} continue
+        if {![dict size $buffered]} {
+            global_route -start_incremental
+        }
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -buffer_name port_buffer \
+            -net_name port_net]
+        set_dont_touch $buffer
+        set inst [sta::sta_to_db_inst $buffer]
+        dict set buffered [$inst getName] $inst
         lappend nets {*}[cell_nets $inst]
     }
-    global_route -end_incremental
-    route_anew [lsort -unique $nets]
-    set drc_report $reports/5_4_eco_drc.rpt
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+    puts "top eco: [dict size $buffered] port buffers ($buffer_cell)"
+    if {[dict size $buffered]} {
+        dict for {name inst} [legalize $buffered] {
+            lappend nets {*}[cell_nets $inst]
+        }
+        global_route -end_incremental
+        route_anew [lsort -unique $nets]
+        set drc_report $reports/5_4_eco_drc.rpt
+        extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+    }
 }
+buffer_bare_ports $port_buffer
 
 # Buffer chains on far misses
 # The flow's own mode bounds the scan inputs by the shift budget alone, so the hold repairs of the
@@ -236,6 +240,13 @@ if {[dict size $chain_buffers]} {
     extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 }
 puts "top eco: [dict size $chain_buffers] buffers taken off [expr {[llength $chain_pins] / 2}] paths that missed by more than $eco_chain_slack ps"
+
+# A port whose first buffer was in such a chain is left bare, and its new buffer drives the whole
+# way to the partition (about 250 um from scan_in[0] at the south edge to u_sb0), so it is at
+# least as strong as the SDC's driving cell. Taken off after the port buffers had gone in, the
+# chains left scan_in[0], [2] and [3] bare in the second release run; put in after, a BUFx2 left
+# 368 ps of slew at u_sb0/scan_in[2] at the slow corner.
+buffer_bare_ports $long_port_buffer
 
 # Timing, while ends miss
 # The nets of new, resized and moved cells are routed anew, since wire left from before ended in

@@ -139,6 +139,7 @@ set eco_hold_margin -0.01
 set eco_cell_shift 4
 set eco_cell_margin 0.1
 set port_buffer BUFx2_ASAP7_75t_L
+set long_port_buffer BUFx8_ASAP7_75t_L
 # The SDC's 8 ps of hold uncertainty, and 10 ps more at the first flop of each top scan chain,
 # 8 ps more at every other top register, and 18 ps more at the west strip's registers. Sign-off's
 # extraction puts the strip's leaves 10 ps later at the fast corner than this flow's does, and a
