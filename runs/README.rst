@@ -99,8 +99,18 @@ taps or fill. The records below the table give the cause and the fix.
      - +8.7 (FF; sign-off +4.6)
      - 0
      - 0
-     - 8,934 (sign-off's cell area in run S5, see below)
+     - 8,934 (sign-off's cell area in run S7)
      - `Top margins at their cause`_
+   * - T6
+     - lbt_top
+     - routed, GDS, port buffers after the chain removal
+     - +26.8 (sign-off +33.1)
+     - 0
+     - +0.2 (FF; sign-off +4.6)
+     - 0
+     - 0
+     - 8,934
+     - `Port buffers after the chain removal`_
 
 Partition first placement
 -------------------------
@@ -447,6 +457,44 @@ buffer next to the port after the port buffers are placed. Moving it ahead of
 them gave a slew miss at ``u_sb0/scan_in[2]`` (368 ps against 320) and 14.5 ps
 of setup in sign-off's electrical and slack checks, so it was taken back and
 the item stays open. ``die_aspect`` was recorded by a placement and goals run.
+
+Port buffers after the chain removal
+------------------------------------
+
+The three bare scan ports of S7 were traced in the routed database of M2. Each
+of ``scan_in[0]``, ``[2]`` and ``[3]`` was wired straight from its pin on the
+south edge (x = 155 µm) to its pin on ``u_sb0``, about 250 µm away. At the port
+buffer step each had a hold buffer as its first load, so it got no port
+buffer, and the chain removal then took that buffer off with the rest of the
+chain. Nothing after it puts a buffer back, since the path met timing without
+one.
+
+The ECO now runs its port buffer step a second time, after the chain removal,
+with a BUFx8 in place of the BUFx2. Such a buffer drives the whole wire to the
+partition, and the SDC drives every input from a BUFx4, so it is at least as
+strong as what sign-off assumed for the bare port. In the flow log::
+
+    top eco: 96 port buffers (BUFx2_ASAP7_75t_L)
+    top eco: 17 buffers taken off 3 paths that missed by more than 50.0 ps
+    top eco: 3 port buffers (BUFx8_ASAP7_75t_L)
+    top eco: timing round 2, setup 26.8 ps, hold 0.2 ps
+
+Sign-off's electrical, slack and clocks checks on the new layout (run E1,
+``--only``), against S7:
+
+=================================== ============ ============
+item                                S7           E1
+=================================== ============ ============
+port_buffers                        3 bare       0 bare
+slew at u_sb0/scan_in[2], TT        246 ps       231 ps
+worst slew, SS (smp_data[520] SI)   285.4 ps     285.4 ps
+setup, SS                           +33.3 ps     +33.1 ps
+hold, FF                            +4.6 ps      +4.6 ps
+port skew                           20.8 ps      20.8 ps
+=================================== ============ ============
+
+The hand-off SDCs timed the new layout exactly as the sign-off SDCs did, so
+they did not change.
 
 Flow gate on a stale pending row
 --------------------------------
