@@ -109,8 +109,9 @@ Findings
      - Each rail has its own 40 µm bump grid in both directions; the split is
        0.5% in a partition and 2.5% at the top.
      - Sign-off's ir check at both levels with the bump positions as feed points.
-       In sign-off run S3 the top read 1.83% on VDD and 1.72% on VSS against
-       2.5%, and in run S2 the partition read 0.263% and 0.254% against 0.5%.
+       In the release run's sign-offs the top read 1.83% on VDD and 1.72% on
+       VSS against 2.5% (S9), and the partition 0.263% and 0.254% against 0.5%
+       (S8).
    * - R10
      - The macro's Liberty charges 1.345 pJ on every clock edge, enabled or not,
        about 3.6 mW per macro ungated.
@@ -118,7 +119,7 @@ Findings
      - Each bank's clock passes a clock gate that opens only for an access of
        that bank.
      - The partition's power report on the workload run, and the ir check (see
-       R9). In sign-off run S2 the partition drew 33.24 mW, of which the macros
+       R9). In sign-off run S8 the partition drew 33.24 mW, of which the macros
        took 22.15 mW, and each idle macro is charged 0.268 mW by its
        Liberty.
    * - R11

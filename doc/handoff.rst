@@ -78,8 +78,8 @@ same corner, netlist, SPEF, derates and analysis settings. It compares the
 worst and total slack of setup and hold, the warnings of the timer's
 constraint check and the slack of every endpoint by name. The comparison is
 written to ``build/<level>/reports/handoff_<mode>.txt``, and the target fails
-on any difference over 0.001 ps. In the release run (one ``make signoff`` of
-commit ``d42f15e``) every endpoint agreed:
+on any difference over 0.001 ps. In the release run M3 (one ``make signoff``
+of commit ``eb663cd``) every endpoint agreed:
 
 =========== ====== ======== ============= ============ ===========
 level       mode   corner   setup WNS     hold WNS     endpoints
@@ -100,8 +100,8 @@ lbt_top     shift  FF       +619.225 ps   +4.466 ps    62,359
 
 These sessions use the flow's own extraction, so their slack is not the
 sign-off figure. Sign-off extracts the layout again and read +32.3 ps setup
-at SS and +3.7 ps hold at FF on the partition (S2), and +25.8 ps and +0.7 ps
-on the top (S3). A top session at TT or FF reads the partition's Liberty of
+at SS and +3.7 ps hold at FF on the partition (S8), and +33.1 ps and
++4.6 ps on the top (S9). A top session at TT or FF reads the partition's Liberty of
 that corner. The comparison was seen to fail once on a bad input, run by hand
 on a copy of the partition's SS functional SDC in which the east outputs had
 290 ps instead of 300 ps. It reported 51 endpoints that moved by up to
@@ -239,7 +239,8 @@ VSS in the LEF), and the top joins them to M8 by via stacks through M6 and M7.
 
 The static drop budget of 3% is shared as 0.5% inside a partition and 2.5% at
 the top, since the drops add. Sign-off read 1.83% on VDD and 1.72% on VSS at
-the top (S3), and 0.263% and 0.254% inside the partition (S2).
+the top (S9), and 0.263% and 0.254% inside the partition (S8), so each rail
+drops 2.09% (VDD) and 1.97% (VSS) in all.
 
 Keep-out, layers and guard bands
 --------------------------------
@@ -320,7 +321,7 @@ Some sign-off figures rest on estimates:
 - The DRC deck ran on a sample of windows that the sign-off command draws: 271
   of the top's 1,352, and 36 of the partition's 154.
 
-These checks had nothing to judge in the sign-off runs S2 and S3:
+These checks had nothing to judge in the release run's sign-offs (S8 and S9):
 
 =========== ================ ===========================================================
 check       levels           reason
@@ -328,11 +329,6 @@ check       levels           reason
 antenna     both             the kit has no antenna rules
 frozen      both             the configuration freezes nothing; there is no ECO
                              configuration
-rebuilt     both             no committed view was listed then; the hand-off views are
-                             listed now
-faults      both             no fault special to the project is listed
-record      both             the figures were written to ``runs/signoff.csv`` and not
-                             compared
 levels      lbt_subband      no macro of the partition is a hardened block
 goals       lbt_subband      no goal has a bound
 =========== ================ ===========================================================
@@ -340,14 +336,14 @@ goals       lbt_subband      no goal has a bound
 Sizes
 -----
 
-The large views come from the release run, one ``make signoff`` of commit
-``d42f15e`` on a clean clone.
+The large views come from the release run M3, one ``make signoff`` of commit
+``eb663cd`` on a clean clone.
 
 ============================ ================= ==================
 file                         lbt_subband       lbt_top
 ============================ ================= ==================
-GDS                          46,363,518 bytes  188,800,830 bytes
-DEF                          41,716,148 bytes  151,114,466 bytes
-Verilog netlist              8,539,348 bytes   44,720,799 bytes
-SPEF, each corner            36,850,671 bytes  76,815,159 bytes
+GDS                          46,363,518 bytes  188,804,884 bytes
+DEF                          41,716,148 bytes  151,116,813 bytes
+Verilog netlist              8,539,348 bytes   44,720,462 bytes
+SPEF, each corner            36,850,671 bytes  76,814,504 bytes
 ============================ ================= ==================

@@ -186,9 +186,10 @@ lanes, the largest accepted count, and nothing was added to reach it. The
 planned size is corrected to 28,000 cells per partition, and the specification's
 ceiling on the partition is twice that, 56,000 cells. Measured, the partition
 synthesizes to 28,029 cells and places 33,170 with its clock and repair buffers, taps and fill left out
-(sign-off run S2), the top's own logic synthesizes to 33,156 cells and places
-53,302 (sign-off run S3), and all levels together hold 201,251 synthesized
-cells (the top and six partitions, S3).
+(sign-off run S8), the top's own logic synthesizes to 33,156 cells and places
+55,690 (sign-off run S9), and all levels together hold 201,251 synthesized
+cells (the sign-off's count over the top and six partitions, S9) and 254,710
+placed ones.
 
 Frozen outline. Synthesis of the frozen RTL gives 28,029 partition cells. Their
 area is 3,809 µm², and scan adds 437 µm², so with the macros the partition

@@ -103,7 +103,7 @@ taps or fill. The records below the table give the cause and the fix.
      - `Top margins at their cause`_
    * - T6
      - lbt_top
-     - routed, GDS, port buffers after the chain removal
+     - routed, GDS, port buffers after the chain removal (signed off in M3)
      - +26.8 (sign-off +33.1)
      - 0
      - +0.2 (FF; sign-off +4.6)
@@ -495,6 +495,43 @@ port skew                           20.8 ps      20.8 ps
 
 The hand-off SDCs timed the new layout exactly as the sign-off SDCs did, so
 they did not change.
+
+Third release run
+-----------------
+
+The third ``make signoff``, of commit ``eb663cd`` on a clean clone with an
+empty build folder (run M3, 13,681 s), ran the partition's sign-off and then
+the top's, with the project's own checks beside them. The layouts were byte
+for byte those of the working build (the final DEF of each level had the same
+checksum). The partition's run (S8) ended::
+
+    PASS  faults       6 of 6 items passed, 1676 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lbt_subband: 30 passed; not applicable: frozen, antenna, levels, goals
+
+and the top's (S9)::
+
+    PASS  electrical   13 of 13 items passed, 4006 s
+    PASS  slack        36 of 36 items passed, 4008 s
+    PASS  power        4 of 4 items passed, 4167 s
+    PASS  ir           2 of 2 items passed, 4636 s
+    PASS  clocks       16 of 16 items passed, 6407 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 1166 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... power_mw=209.44 period_ns=0.7407 setup_slack_ns=0.033148 hold_slack_ns=0.004633 ... die_aspect=2
+    SIGNOFF PASS lbt_top: 32 passed; not applicable: frozen, antenna
+
+with a port skew of 20.8 ps and a static drop of 1.83% on VDD and 1.72% on VSS.
+Both levels are signed off with the release bars. The run took 13,681 s, about
+twice M2's, because the sign-offs ran in turn and CI ran beside them.
+
+The own checks all passed: equivalence, scan shift and four-state at both
+levels, the floorplan, scan and routing targets, flat timing, the SLVT share
+(partition 10.4%, top 9.6%, die 10.3%), the memory map (1,344 words, no
+mismatch) and the bench at 16 and 8 lanes (1,068 cycles each). CI ran on a
+clean clone of ``a1f4597`` beside it and ended ``15 passed, 0 failed``.
 
 Flow gate on a stale pending row
 --------------------------------

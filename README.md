@@ -13,59 +13,49 @@ beam scheduler.
 
 ## Release 1.0
 
-Release 1.0 is prepared at commit `b3a2fb9` and is **not signed off at the
-top**. One `make signoff` of that commit on a clean clone with an empty build
-folder (run M2 in `runs/README.rst`, 6,977 s) gave:
+Release 1.0 is commit `eb663cd`, and it is **signed off at both levels**. One
+`make signoff` of that commit on a clean clone with an empty build folder
+(run M3 in `runs/README.rst`, 13,681 s) rebuilt both levels to GDS and their
+hand-off views, ran the sign-off command with the release bars on each level
+in turn and the project's own checks beside them, and gave:
 
-- the partition, whole sign-off S6 with the release bars: **SIGNOFF PASS**, 30
-  checks, with every planted fault caught and the record compared;
-- the top, whole sign-off S7 with the release bars: **SIGNOFF FAIL**, 27
-  checks passed. Power, IR drop and levels could not read the partition's
-  report, because M2 ran the two sign-offs side by side and the top's checks
-  read it before the partition's run had written it; `make signoff` runs them
-  one after the other again. Electrical failed on three scan inputs without a
-  port buffer (`scan_in[0]`, `[2]`, `[3]`), which the ECO's rebuffering of
-  far-missing input paths leaves bare. Record failed on the new figure
-  `die_aspect`, now recorded, and on power, which did not run;
+- the partition, whole sign-off S8: **SIGNOFF PASS lbt_subband: 30 passed**
+  (not applicable: frozen, antenna, levels, goals);
+- the top, whole sign-off S9: **SIGNOFF PASS lbt_top: 32 passed**;
 - the project's own checks: all passed.
 
-A second `make signoff` has not been run. An attempt to restore the three port
-buffers (the chain rebuffering moved ahead of the port buffers) gave a slew
-miss at `u_sb0/scan_in[2]` (368 ps against 320) and 14.5 ps of setup in
-sign-off's electrical and slack checks, so the ECO stays as in M2 and the
-port-buffer item stays open. The release note is `doc/release.rst`.
-
-The figures below are from M2. Figures that rest on the SRAMs' typical-only
-views, on their stated power or on the partition's abstract are estimates, as
-the sign-off command notes.
+The release note is `doc/release.rst`. The figures below are from M3. Figures
+that rest on the SRAMs' typical-only views, on their stated power or on the
+partition's abstract are estimates, as the sign-off command notes. Later
+commits change documents only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S6 |
-| | | top +33.3 ps setup, +4.6 ps hold (FF), both modes | S7 |
-| | | flat, both levels: +26.8 ps setup, +6.4 ps hold (FF), registers | flat timing in M2 |
-| ring clock | 5.0 ns | met at both levels | S6, S7 |
-| scan shift | 100 MHz | met at both levels; 64 chains shift through | S6, S7, scan shift check |
-| port skew at port registers | 5% of the period (37.0 ps), closure target 33 ps | partition 10.9 ps, top 20.8 ps (east column, `u_result_stream.tdata_q[50]`) | S6, S7 |
-| planned size | 28,000 cells per partition (corrected from 45,000), at most 56,000 | 28,029 synthesized, 33,170 placed | S6 |
-| | top about 30,000 cells | 33,156 synthesized, 55,687 placed | S7 |
-| | about 300,000 placed cells in all (not reached with 32 lanes; nothing added) | 201,330 synthesized in all levels (33,156 and 6 x 28,029) | S7 |
-| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | S7 |
+| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S8 |
+| | | top +33.1 ps setup, +4.6 ps hold (FF), both modes | S9 |
+| | | flat, both levels: +26.8 ps setup, +6.4 ps hold (FF) between registers; +17.1 ps and +0.3 ps (FF, `cot_data[16]`) with the ports | flat timing in M3 |
+| ring clock | 5.0 ns | met at both levels | S8, S9 |
+| scan shift | 100 MHz | met at both levels; 64 chains shift through | S8, S9, scan shift check |
+| port skew at port registers | 5% of the period (37.0 ps), closure target 33 ps | partition 10.9 ps, top 20.8 ps (east column, `u_result_stream.tdata_q[50]`) | S8, S9 |
+| planned size | 28,000 cells per partition (corrected from 45,000), at most 56,000 | 28,029 synthesized, 33,170 placed | S8 |
+| | top about 30,000 cells | 33,156 synthesized, 55,690 placed | S9 |
+| | about 300,000 placed cells in all (not reached with 32 lanes; nothing added) | 201,251 synthesized in all levels (the sign-off's `all_levels_cells`), 254,710 placed (`make vt-check`) | S8, S9 |
+| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | S9 |
 | partition utilization | 63% at start | 62.5% after scan, 63.5% placed | partition floorplan check |
-| outline | 133,252 µm², width over height 1.995 to 2.005 | 516.24 x 258.12 µm, 133,252 µm², 2.000 | S7 goals |
+| outline | 133,252 µm², width over height 1.995 to 2.005 | 516.24 x 258.12 µm, 133,252 µm², 2.000 | S9 goals |
 | channels between partitions | at most 12 µm | 11.98 µm | top floorplan check |
 | keep-out | no cells, no M1 to M5 wiring | empty, blocked on M1 to M5 | top floorplan and routing checks |
-| SLVT share | at most 25% | partition 10.4%, top's own cells 9.6%, whole die 10.3% | `make vt-check` in M2 |
-| decision latency | at most 1,150 cycles | 1,068 cycles at 32 lanes; 1,068 at 16 and at 8 | bench in S6 and S7; `make lanes-latency` in M2 |
-| static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top not read in M2 (no partition report); S3 read 1.83% and 1.72% on the earlier layout | S6, S7 |
-| power over the workload | not bounded | partition 33.24 mW (macros 22.15 mW); top not read in M2; S3 read 209.7 mW on the earlier layout | S6, S7 |
-| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S6, S7 |
-| mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S6, S7 |
-| planted faults | each caught | partition 6 of 6, top 2 of 2 | S6, S7 |
-| port buffers | a buffer at every switching port | top: 3 scan inputs bare | S7 (open) |
-| router DRC, DRC deck, LVS | clean | clean at both levels | S6, S7 |
+| SLVT share | at most 25% | partition 10.4%, top's own cells 9.6%, whole die 10.3% | `make vt-check` in M3 |
+| decision latency | at most 1,150 cycles | 1,068 cycles at 32 lanes; 1,068 at 16 and at 8 | bench in S8 and S9; `make lanes-latency` in M3 |
+| static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top 1.83% VDD, 1.72% VSS; sum 2.09% VDD, 1.97% VSS | S8, S9 |
+| power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S8, S9 |
+| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S8, S9 |
+| mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S8, S9 |
+| planted faults | each caught | partition 6 of 6, top 2 of 2 | S8, S9 |
+| port buffers | a buffer at every switching port | every port buffered | S9 |
+| router DRC, DRC deck, LVS | clean | clean at both levels | S8, S9 |
 
 ## Deliverables
 
@@ -89,42 +79,41 @@ by the sign-off's rebuilt check at each level.
 
 ## Closed and open
 
-Closed by the sign-off command in M2, with the release bars: every check of
-the partition (S6), and at the top (S7) lock, design, size, structure, bench,
-coverage, mutants, gate-level simulation, equivalence, RTL match, crossings,
-placement, macros, grid, routing, parasitics, corners, slack, clocks,
-constraints, SDC, exceptions, DRC and LVS, rebuilt views, planted faults and
-the goals (decision latency, die area and aspect). Open at the top: power, IR
-drop, levels, electrical (three port buffers) and record, as above. Closed by the project's own checks in the same
-run: equivalence of each final netlist with the RTL, scan shift through all 64
-chains, four-state reset, the floorplan, scan and routing targets, flat timing
-across the hierarchy, the SLVT share, the memory map on the macro models, and
-the bench at 16 and 8 lanes. `signoff/pending` is empty, so the top's open
-items above are not yet listed there, and the top is not signed off.
-
-Not applicable, with the sign-off's reasons: antenna (the kit has no antenna
-rules, so there is nothing to check or repair; the flow keeps its antenna
-report as a count only), frozen (there is no ECO configuration), and in the
-partition levels and goals (it holds no hardened block and its limits set no
-goal).
+Closed by the sign-off command in M3, with the release bars: every check of
+the partition (S8) and of the top (S9). Not applicable, with the sign-off's
+reasons: antenna (the kit has no antenna rules, so there is nothing to check
+or repair; the flow keeps its antenna report as a count only), frozen (there
+is no ECO configuration), and in the partition levels and goals (it holds no
+hardened block and its limits set no goal). Closed by the project's own checks
+in the same run: equivalence of each final netlist with the RTL, scan shift
+through all 64 chains, four-state reset, the floorplan, scan and routing
+targets, flat timing across the hierarchy, the SLVT share, the memory map on
+the macro models, and the bench at 16 and 8 lanes. `signoff/pending` is empty.
 
 The static drops of the two levels add, so each rail's drop is the sum of the
-top's and the partition's: in S2 and S3, on the earlier top layout, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
+top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
 
 Open, and what was noticed:
 
 - Mutant survivors, listed with their reasons in the verification plan: the
-  `CB_COUNT` bit 12 at the top (needs 4,096 writes to one partition), the
-  core side's read and command data taken outside their enables at the top,
-  and in the partition the edge registers without their reset and a snapshot
-  start during a conversion. None is shown equivalent: the equivalence checker
-  compares at the pins with free inputs, where each does change an output.
+  `CB_COUNT` bit 12 at the top (it needs 4,096 writes to one partition, about
+  185 µs of simulated time, against the bench's 40 s budget for all runs),
+  the core side's read and command data taken outside their enables at the
+  top, and in the partition the edge registers without their reset and a
+  snapshot start during a conversion. None is shown equivalent: the
+  equivalence checker compares at the pins with free inputs, where each does
+  change an output. The section 4 goal of 30 of 30 and 20 of 20 is not met.
 - One branch of the top is not reached: the choice of the older buffer when
   both snapshot buffers are full (`scan_pick`). No proof that it cannot be
   reached was found, so it is not excluded.
 - The core reset run's check of refused requests uses a bound of 16 ns from
-  the pin, which the interface now states, and the core reset in that run
-  lands at a fixed beam rather than at a random point of the scan.
+  the pin, which the interface states, and the core reset in that run lands
+  at a fixed beam rather than at a random point of the scan.
+- The sign-off's equivalence and RTL checks compare with `scan_en` and
+  `test_mode` at 0 and leave the scan outputs out, and in the partition's RTL
+  check 1,924 of 18,526 compare points rest on 20,000 random cycles, not on a
+  proof (notes of S8). Scan is covered by the project's scan shift
+  check.
 - The DRC deck runs on a sample of windows that the sign-off command draws
   (271 of 1,352 at the top, 36 of 154 in the partition).
 - Power and IR drop rest on the SRAMs' stated 2.5 mW and typical views, and on
@@ -135,10 +124,13 @@ Open, and what was noticed:
 - The top's flow repairs hold against more uncertainty than the SDC's (8 ps
   more at every register, 18 ps at the west strip), because sign-off's own
   extraction reads some paths a few ps worse; the run records give the cause.
+- `runs/signoff.csv` holds the top's slack figures of an earlier recorded run
+  (+25.8 ps setup, +0.7 ps hold), which lie within the record check's
+  tolerance of 2% of the period of those of S9, so it was not recorded again.
 
-CI (`.ci/run` on a clean clone of commit `40fe1ec` with an empty `HOME`) ended
-`15 passed, 0 failed` after about 89 minutes, with the first release run
-beside it on the same machine.
+CI (`.ci/run` on a clean clone of commit `a1f4597` with an empty `HOME`) ended
+`15 passed, 0 failed` after about 97 minutes, with the release run M3 beside
+it on the same machine.
 
 ## RTL freeze
 
