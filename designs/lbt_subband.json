@@ -94,7 +94,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=cbcount"
     ]
   },
   "flow": {

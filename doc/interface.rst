@@ -443,6 +443,11 @@ the time of the fetch.
 Requests from one node reach the core in the order in which they were accepted.
 Requests to different nodes are independent.
 
+A node holds one request and keeps no order among refused ones. A host with
+two requests in flight to one node can therefore find the same one refused on
+every pass, while the other is accepted again and again. For bulk loads the
+host keeps one request in flight per node.
+
 Registers of the top (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

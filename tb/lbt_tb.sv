@@ -121,6 +121,8 @@ module lbt_tb;
   initial begin
     longint edges;
     edges = 0;
+    // Wait for the run options, which may change the period
+    #0;
     forever begin
       edges++;
       #(edges * core_period / 2.0 - $realtime);
@@ -2654,6 +2656,63 @@ module lbt_tb;
     check_skips();
   endtask
 
+  // CB_COUNT across bit 12
+
+  // Word n of a partition goes to address n mod 1024, from versions 1, 2, 1 and 0 in turn,
+  // so that the scan at the end finds version 0
+  localparam int COUNT_VERSIONS [4] = '{1, 2, 1, 0};
+
+  // With one request in flight per node a write comes back after about twelve ring cycles,
+  // and the ring carries one every four, so three partitions keep it full. u_sb0 is the one
+  // that the partition's bench checks, and u_sb2 and u_sb4 follow at every second node.
+  localparam int COUNT_SUBBANDS [3] = '{0, 2, 4};
+
+  task automatic count_writer(int subband, int first, int last);
+    for (int n = first; n < last; n++)
+      cb_write(subband, n % CB_ADDRESSES, cb_file[COUNT_VERSIONS[n / CB_ADDRESSES]][subband][n % CB_ADDRESSES]);
+  endtask
+
+  task automatic count_words(int first, int last);
+    fork
+      count_writer(COUNT_SUBBANDS[0], first, last);
+      count_writer(COUNT_SUBBANDS[1], first, last);
+      count_writer(COUNT_SUBBANDS[2], first, last);
+    join
+    settle();
+  endtask
+
+  task automatic check_count(int words);
+    logic [31:0] value;
+    foreach (COUNT_SUBBANDS[i]) begin
+      int s;
+      s = COUNT_SUBBANDS[i];
+      if (cb_count_low[s] != words || cb_count_high[s] != words)
+        error($sformatf("sub-band %0d: %0d to %0d codebook writes accepted of %0d", s,
+                        cb_count_low[s], cb_count_high[s], words));
+      reg_read(s + 1, REG_CB_COUNT, value);
+      if (value !== 32'(words % 65536))
+        error($sformatf("CB_COUNT of sub-band %0d reads %0d after %0d codebook writes", s, value, words));
+    end
+  endtask
+
+  task automatic run_cbcount();
+    for (int v = 0; v < VERSIONS; v++)
+      load_codebook_file(v);
+    setup_short_windows();
+
+    // Read on both sides of the carry into bit 12
+    count_words(0, 4095);
+    check_count(4095);
+    count_words(4095, 4096);
+    check_count(4096);
+
+    slot_period = 1400;
+    next_strobe = cycle + 4;
+    slot_plan = '{2};
+    drain();
+    check_codebook_counts();
+  endtask
+
   // ------------------------------------------------------------------
   // Run control
 
@@ -2703,6 +2762,13 @@ module lbt_tb;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     if ($value$plusargs("cases=%s", cases)) ;
     if ($value$plusargs("lanes=%d", lanes)) ;
+
+    // The cbcount run alone takes a 4 ns core clock, still faster than the ring, because its
+    // 12,288 codebook writes would spend most of the bench's time on core edges at 740.7 ps.
+    // The handshake between the two clocks holds at any ratio.
+    if (test_name == "cbcount")
+      core_period = 4.0;
+
     verbose = $test$plusargs("verbose");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     repeat (4) void'(random32());
@@ -2714,6 +2780,7 @@ module lbt_tb;
       "acceptance":  watchdog_limit = 150.0e3;
       "workload":    watchdog_limit = 180.0e3;
       "registers":   watchdog_limit = 150.0e3;
+      "cbcount":     watchdog_limit = 400.0e3;
       default:       watchdog_limit = 100.0e3;
     endcase
 
@@ -2730,6 +2797,7 @@ module lbt_tb;
       "ring_reset":   run_ring_reset();
       "resets":       run_resets();
       "registers":    run_registers();
+      "cbcount":      run_cbcount();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
