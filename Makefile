@@ -40,6 +40,7 @@ help:
 	@echo "make check                     floorplan and scan targets on the placed DEF"
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
 	@echo "make vt-check                  SLVT share of both final netlists and of the die"
+	@echo "make proofs                    equivalence proofs of the mutant survivors (not in CI, long)"
 
 setup: $(KIT)
 synth: $(BUILD)/1_synth.v
