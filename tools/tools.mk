@@ -21,3 +21,5 @@ WRITER_HEADER_KEYS = generated-by libraries
 
 # Sign-off
 SIGNOFF = signoff
+
+include tools/proofs.mk
