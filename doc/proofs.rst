@@ -135,19 +135,22 @@ and neither checker reduced it far enough to decide. The model check's
 signal correspondence still left 10,931 of 18,086 registers.
 
 We replayed the trace of X6 on the miter. The ring node accepts a codebook
-write just before a core reset is announced and keeps loading its data
-words, because the announcement blocks new requests but does not stop a load
-in progress. It toggles the request while the core reset is applied. In the
-trace the applied reset lasts only about 14 core cycles, fewer than the ring
-side needs to see it and clear the held request (about three ring cycles).
-The core half leaves the reset, sees the pending toggle and takes the
-request, and one ring cycle later the ring side clears ``held_data``. The
-design then writes the word that it captured, the mutant the cleared zeros,
-so the two differ at the macro's write pins. With the minimum core reset of
-136 cycles at the pins the applied phase lasts about 100 core cycles (about
-15 ring cycles), so the clear comes first. The trace is therefore outside
-the specification. X12 repeats the proof with the reset lengths and ended
-without an answer when its 1200 s ran out, with PDR at its 45th step.
+write just before a core reset is announced and keeps loading its data words,
+because the announcement blocks new requests but does not stop a load in
+progress. It toggles the request while the core reset is applied. In the trace
+the applied reset lasts only about 14 core cycles, fewer than the ring side
+needs to see it and clear the held request (about three ring cycles). The core
+half leaves the reset, sees the pending toggle and takes the request, and one
+ring cycle later the ring side clears ``held_data``. The design then writes
+the word that it captured, the mutant the cleared zeros, so the two differ at
+the macro's write pins. With the minimum core reset of 136 cycles at the pins
+the applied phase lasts about 100 core cycles (about 15 ring cycles), so the
+clear comes first. The trace is therefore outside the specification. X12
+repeats the proof with the reset lengths and ended without an answer when its
+1200 s ran out, with PDR at its 45th step. X14 and X15 ran the two command
+mutants through ``make proofs`` as it stands, with a model check budget of
+9,000 s. The equivalence checker again gave no answer, and PDR was still at
+its 61st and 62nd step when the budget ran out.
 
 The trace also shows what the design itself does after a core reset that is
 too short: it writes a codebook word that the ring side has already dropped
@@ -236,6 +239,8 @@ X10   as X1, registers without reset chosen after the reset        600 s, 1
 X11   as X4, with the reset lengths                                1200 s, 1
 X12   as X5, with the reset lengths                                1200 s, 1
 X13   equivalence checker, ``start`` while converting              600 s, 1
+X14   as X2, then X12 with a 9,000 s budget                      600 + 9,000 s, 2
+X15   as X1, then X11 with a 9,000 s budget                      600 + 9,000 s, 2
 Y1    equivalence checker, ``lbt_ring_core_side`` alone            300 s, 1
 Y2    equivalence checker, ``read_data`` never loaded              300 s, 1
 Y3    model check, ``read_data`` never loaded                      900 s, 1
