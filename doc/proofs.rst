@@ -239,8 +239,8 @@ X10   as X1, registers without reset chosen after the reset        600 s, 1
 X11   as X4, with the reset lengths                                1200 s, 1
 X12   as X5, with the reset lengths                                1200 s, 1
 X13   equivalence checker, ``start`` while converting              600 s, 1
-X14   as X2, then X12 with a 9,000 s budget                      600 + 9,000 s, 2
-X15   as X1, then X11 with a 9,000 s budget                      600 + 9,000 s, 2
+X14   as X2, then X12 with a 9,000 s budget                        600 + 9,000 s, 2
+X15   as X1, then X11 with a 9,000 s budget                        600 + 9,000 s, 2
 Y1    equivalence checker, ``lbt_ring_core_side`` alone            300 s, 1
 Y2    equivalence checker, ``read_data`` never loaded              300 s, 1
 Y3    model check, ``read_data`` never loaded                      900 s, 1
