@@ -19,7 +19,21 @@ own checks               all passed (equivalence, scan shift, four-state, floorp
                          16 and 8 lanes)
 ======================== ============================================================
 
-Later commits change the documents and the run records only.
+After the release the bench gained the cbcount run (commit ``35983a3``),
+and the proofs tried on the mutant survivors were added with their harnesses.
+The RTL, constraints and flow did not change. One ``make signoff`` of
+``35983a3`` on a clean clone (run M4) rebuilt the same layouts, byte for byte,
+and gave:
+
+======================== ============================================================
+run                      result
+======================== ============================================================
+S10, partition           SIGNOFF PASS with the release bars, 30 checks passed;
+                         mutants 29 of 30 and 19 of 20
+S11, top                 not ended when this was written; every check that had
+                         ended passed; no mutant survivor of 30, two of 20
+own checks               all passed
+======================== ============================================================
 
 What is handed over
 -------------------
@@ -40,9 +54,12 @@ Open items
 ----------
 
 - Mutant survivors without a test that catches them (one of 30 and one of 20
-  in the partition, one of 30 and two of 20 at the top), and one top branch that no run
-  reaches (``scan_pick``), as the verification plan lists. The closure's goal
-  of 30 of 30 and 20 of 20 is not met.
+  in the partition, two of 20 at the top, after the cbcount run caught the
+  third), and one top branch that no run reaches (``scan_pick``), as the
+  verification plan lists. None of the four was shown equivalent in the
+  proofs tried. The closure's goal of 30 of 30 and 20 of 20 is not met.
+- The bench's eleven runs take longer than the sign-off's guidance of 40 s on
+  a loaded machine (45.5 s in S10).
 - Power and IR drop are estimates: they rest on the SRAMs' stated power and
   typical views and on activity without cell delays. The DRC deck runs on a
   sample of windows.

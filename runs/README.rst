@@ -103,7 +103,7 @@ taps or fill. The records below the table give the cause and the fix.
      - `Top margins at their cause`_
    * - T6
      - lbt_top
-     - routed, GDS, port buffers after the chain removal (signed off in M3)
+     - routed, GDS, port buffers after the chain removal (signed off in M3, repeated in M4)
      - +26.8 (sign-off +33.1)
      - 0
      - +0.2 (FF; sign-off +4.6)
@@ -532,6 +532,76 @@ levels, the floorplan, scan and routing targets, flat timing, the SLVT share
 (partition 10.4%, top 9.6%, die 10.3%), the memory map (1,344 words, no
 mismatch) and the bench at 16 and 8 lanes (1,068 cycles each). CI ran on a
 clean clone of ``a1f4597`` beside it and ended ``15 passed, 0 failed``.
+
+Fourth release run
+------------------
+
+The bench gained the cbcount run (commit ``35983a3``), which takes
+``CB_COUNT`` of three partitions across the carry into bit 12, so that the
+top's survivor there gets a test. Since the bench runs on the netlists and
+mutants of both levels, we repeated the whole release run: one ``make
+signoff`` of ``35983a3`` on a clean clone with an empty build folder (run M4).
+The layouts came out byte for byte as in M3 (same checksums of both final
+DEFs), so every layout figure is M3's. The partition's run (S10) ended::
+
+    PASS  bench        15 of 15 items passed, 3476 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      22 of 22 items passed, 4816 s
+    PASS  mutants      2 of 2 items passed, 5080 s
+            note: survivor 30 (all): rtl/partition/lbt_subband.sv:105: ... in the logic of snap
+            note: survivor 110 (control): rtl/partition/lbt_snapshot.sv:36: ... in the logic of u_snapshot.start
+    PASS  faults       6 of 6 items passed, 1787 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lbt_subband: 30 passed; not applicable: frozen, antenna, levels, goals
+
+with the same timing, skew, power and IR figures as S8 (setup +32.3 ps, hold
++3.7 ps at FF, port skew 10.9 ps, 33.24 mW, 0.263% and 0.254%). The mutant
+figures are 29 of 30 and 19 of 20, with the same two survivors as S8, which
+the proofs document treats. The eleven bench runs took 45.5 s in this run,
+against 29.1 s for the ten runs of M3, 35.5 s for the eleven in a bench-only
+run of the change and 36.2 s in the top's sign-off of this run (S11). This run had the own checks and two long model
+checks of the proofs beside it. The sign-off's guidance of 40 s is therefore
+met only on a quiet machine, and the note above stands as a listed miss.
+The project's own checks all passed again.
+
+The top's sign-off (S11) had not ended when this record was written. Every
+check that had ended passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  crossings    7 of 7 items passed, 122 s
+    PASS  lvs          7 of 7 items passed, 463 s
+    PASS  equiv        6 of 6 items passed, 1422 s
+    PASS  rtl          6 of 6 items passed, 1430 s
+    PASS  bench        15 of 15 items passed, 2644 s
+    PASS  grid         7 of 7 items passed, 3975 s
+    PASS  coverage     3 of 3 items passed, 4070 s
+    PASS  parasitics   3 of 3 items passed, 4096 s
+    PASS  electrical   13 of 13 items passed, 4096 s
+    PASS  slack        36 of 36 items passed, 4097 s
+    PASS  corners      11 of 11 items passed, 4097 s
+    PASS  placement    4 of 4 items passed, 4121 s
+    PASS  macros       7 of 7 items passed, 4404 s
+    PASS  gatesim      22 of 22 items passed, 4419 s
+    PASS  power        4 of 4 items passed, 4450 s
+    PASS  ir           2 of 2 items passed, 4952 s
+    PASS  routing      6 of 6 items passed, 5018 s
+    PASS  mutants      2 of 2 items passed, 5671 s
+    PASS  drc          3 of 3 items passed, 5746 s
+
+with no mutant survivor among the 30 of all modules and the same two as S9
+(100 and 109) among the 20 of control logic. Mutant 24, ``CB_COUNT`` bit 12
+stuck at 0 in ``u_sb2``, fails the cbcount run::
+
+    ERROR            249389286: CB_COUNT of sub-band 2 reads 0 after 4096 codebook writes
+    BENCH FAIL: 2 errors
+
+The verdict of S11, and the checks still running then (clocks, timing
+constraints and planted faults, which passed in S9 on the same layout), are
+not recorded here.
 
 Flow gate on a stale pending row
 --------------------------------

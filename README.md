@@ -24,10 +24,23 @@ in turn and the project's own checks beside them, and gave:
 - the top, whole sign-off S9: **SIGNOFF PASS lbt_top: 32 passed**;
 - the project's own checks: all passed.
 
+Since the release the bench has gained the cbcount run (commit `35983a3`),
+which takes `CB_COUNT` of three partitions across the carry into bit 12 and
+catches the top's survivor there in a hand run. A repeat of the whole release
+run on that commit (run M4) rebuilt both layouts byte for byte as in M3 and
+gave the partition **SIGNOFF PASS lbt_subband: 30 passed** again with the
+release bars (S10). The top's sign-off of the same run (S11) had passed each
+of the 24 checks that had ended when this was written, with none failed, among
+them the mutant check, which lists no survivor among the 30 mutants of all
+modules and the same two as S9 among the 20 of control logic. The `CB_COUNT`
+bit 12 mutant (number 24) fails the cbcount run there (`CB_COUNT of sub-band 2
+reads 0 after 4096 codebook writes`). The top's verdict of M4 is not in, so
+its other figures stay those of S9.
+
 The release note is `doc/release.rst`. The figures below are from M3. Figures
 that rest on the SRAMs' typical-only views, on their stated power or on the
 partition's abstract are estimates, as the sign-off command notes. Later
-commits change documents only.
+commits change the bench, the proofs and the documents only.
 
 ## Targets and results
 
@@ -53,6 +66,7 @@ commits change documents only.
 | power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S8, S9 |
 | coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S8, S9 |
 | mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S8, S9 |
+| | with the cbcount run | partition 29 of 30, 19 of 20; top: no survivor of 30, the same two of 20 (S11's mutant check, before its verdict) | S10, S11 |
 | planted faults | each caught | partition 6 of 6, top 2 of 2 | S8, S9 |
 | port buffers | a buffer at every switching port | every port buffered | S9 |
 | router DRC, DRC deck, LVS | clean | clean at both levels | S8, S9 |
@@ -96,13 +110,26 @@ top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254
 Open, and what was noticed:
 
 - Mutant survivors, listed with their reasons in the verification plan: the
-  `CB_COUNT` bit 12 at the top (it needs 4,096 writes to one partition, about
-  185 µs of simulated time, against the bench's 40 s budget for all runs),
-  the core side's read and command data taken outside their enables at the
-  top, and in the partition the edge registers without their reset and a
-  snapshot start during a conversion. None is shown equivalent: the
-  equivalence checker compares at the pins with free inputs, where each does
-  change an output. The section 4 goal of 30 of 30 and 20 of 20 is not met.
+  core side's read and command data taken outside their enables at the top,
+  and in the partition the edge registers without their reset and a snapshot
+  start during a conversion. `CB_COUNT` bit 12, the fifth, now has the
+  cbcount run. The four were tried in harnesses of their real neighbours with
+  the equivalence checker and then an open model checker (`doc/proofs.rst`,
+  `make proofs`), and none was shown equivalent. `make proofs-fail` does not
+  yet see a known difference inside the snapshot harness either. The goal of
+  30 of 30 and 20 of 20 is not met.
+- The model check of the command data mutant found that after a core reset
+  shorter than its specified minimum the partition can write a codebook word
+  that the ring side has already dropped and reported as refused. The bench
+  never gives such a reset, and the interface gives the minimum.
+- The cbcount run uses a 4 ns core clock, so `CB_COUNT` past 4,095 is checked
+  only there, in three of the six partitions, and its wrap not at all. The
+  eleven runs took 35.5 s in a bench-only run and 36.2 s in S11, but 45.5 s
+  in S10, beside the own checks and two model checks, which is over the
+  sign-off's guidance of 40 s.
+- A host with two requests in flight to one ring node can find one of them
+  refused on every pass. The interface now gives the rule of one request in
+  flight per node for bulk loads.
 - One branch of the top is not reached: the choice of the older buffer when
   both snapshot buffers are full (`scan_pick`). No proof that it cannot be
   reached was found, so it is not excluded.
@@ -130,7 +157,8 @@ Open, and what was noticed:
 
 CI (`.ci/run` on a clean clone of commit `a1f4597` with an empty `HOME`) ended
 `15 passed, 0 failed` after about 97 minutes, with the release run M3 beside
-it on the same machine.
+it on the same machine, and CI passed again on the landing of `6d9cc01` (5,847
+s).
 
 ## RTL freeze
 
@@ -162,6 +190,7 @@ under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`.
 | `make vt-check` | SLVT share of each level's final netlist and of the whole die |
 | `make memmap-check`, `make lanes-latency` | the memory map on the macro models, and the bench at 32, 16 and 8 lanes |
 | `make top-readme-picture`, `top-floorplan-picture`, `top-congestion-picture`; `make LEVEL=lbt_subband doc-picture macro-picture congestion-picture` | the pictures under `doc/images/` |
+| `make proofs`, `make proofs-fail` | equivalence proofs of the mutant survivors in their harnesses, and the same flow on two mutants that do change an output (not in CI, hours) |
 | `make signoff` | both levels from a clean checkout, the sign-off command on each with the release bars, and the project's own checks |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
@@ -173,6 +202,7 @@ The test command is `make ci`. It ends with a line `N passed, N failed`.
 - `doc/memory_map.rst`: beam entry to bank, macro, word and bit, for the built and the rejected shape
 - `doc/design_review.rst`: review findings, what covers each, and its planted fault
 - `doc/verification.rst`: the testbench's runs, coverage and mutant survivors
+- `doc/proofs.rst`: the equivalence proofs tried on the mutant survivors, and their outcome
 - `doc/handoff.rst`: the views, pins, clocks, supply, scan and resets for the chip team
 - `doc/integration.rst`: notes for the chip integrator and host software
 - `doc/release.rst`: the release note
