@@ -79,16 +79,16 @@ proof-$(1): | $(KIT)
 	patch -s -p1 -d $(PROOF_WORK)/$(1)/mut < proofs/mutants/$(1).patch
 
 # Reference of the harness over rtl/, and the netlist of the mutant copy
-	gatesyn ref --top $(PROOF_HARNESS_$(1)) $(addprefix --lib ,$(PROOF_LIBS)) $(addprefix --blackbox ,$(PROOF_BOXES)) \
+	gatesyn ref --top $(PROOF_HARNESS_$(1)) $$(addprefix --lib ,$$(PROOF_LIBS)) $(addprefix --blackbox ,$(PROOF_BOXES)) \
 		--findings $(PROOF_WORK)/$(1)/in/ref.findings -o $(PROOF_WORK)/$(1)/in/ref.v \
 		$(call PROOF_SOURCES,$(PROOF_HARNESS_$(1))) > $(PROOF_WORK)/$(1)/ref.log 2>&1 \
 		|| { tail -n 20 $(PROOF_WORK)/$(1)/ref.log; exit 1; }
-	cd $(PROOF_WORK)/$(1)/mut && gatesyn --top $(PROOF_HARNESS_$(1)) $(addprefix --lib ,$(PROOF_RVT_LIBS)) \
+	cd $(PROOF_WORK)/$(1)/mut && gatesyn --top $(PROOF_HARNESS_$(1)) $$(addprefix --lib ,$$(PROOF_RVT_LIBS)) \
 		$(addprefix --blackbox ,$(PROOF_BOXES)) --registers keep --same-polarity --threads $(PROOF_THREADS) \
 		--stages ../in/stages -o ../in/net.v $(call PROOF_SOURCES,$(PROOF_HARNESS_$(1))) > ../synth.log 2>&1 \
 		|| { tail -n 20 ../synth.log; exit 1; }
 
-	sed -e 's|@TOP@|$(PROOF_HARNESS_$(1))|' -e "s|@LIBS@|$(foreach lib,$(PROOF_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	sed -e 's|@TOP@|$(PROOF_HARNESS_$(1))|' -e "s|@LIBS@|$$(foreach lib,$$(PROOF_LIBS),'$$(lib)',)|" -e 's|,\]|]|' \
 		-e 's|@RESET@|$(PROOF_RESET_$(PROOF_HARNESS_$(1)))|' -e 's|@THREADS@|$(PROOF_THREADS)|' \
 		-e 's|@BUDGET@|$(PROOF_BUDGET)|' tools/proofs_job.yaml.in > $(PROOF_WORK)/$(1)/job.yaml
 
@@ -108,7 +108,7 @@ proof-$(1): | $(KIT)
 		cd $(PROOF_WORK)/$(1)/model \
 		&& cp -r $(CURDIR)/rtl $(CURDIR)/proofs gold/ \
 		&& cp -r ../mut mut \
-		&& $(PYTHON) $(CURDIR)/scripts/cell_models.py --cell ICGx1_ASAP7_75t_R $(addprefix --liberty ,$(PROOF_RVT_LIBS)) \
+		&& $(PYTHON) $(CURDIR)/scripts/cell_models.py --cell ICGx1_ASAP7_75t_R $$(addprefix --liberty ,$$(PROOF_RVT_LIBS)) \
 			--out icg.v > cells.log \
 		&& (cd gold && yosys -q -l ../gold.log -p "$(call PROOF_MODEL_DESIGN,$(PROOF_HARNESS_$(1)),gold)" > /dev/null 2>&1) \
 		&& (cd mut && yosys -q -l ../mut.log -p "$(call PROOF_MODEL_DESIGN,$(PROOF_HARNESS_$(1)),mut)" > /dev/null 2>&1) \
