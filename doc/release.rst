@@ -1,39 +1,36 @@
 Release note
 ============
 
-Purlin-LBT 1.0 is the first release of the block for chip integration, at
-commit ``eb663cd``. It is signed off at both levels. One ``make signoff`` of
-that commit on a clean clone, with an empty build folder, rebuilt both levels
-to GDS and their hand-off views, ran the sign-off command with the release bars
-on the partition and then on the top, and ran the project's own checks beside
-them (run M3 in the run records, 13,681 s).
-
-======================== ============================================================
-run                      result
-======================== ============================================================
-S8, partition            SIGNOFF PASS with the release bars, 30 checks passed; frozen,
-                         antenna, levels and goals not applicable
-S9, top                  SIGNOFF PASS with the release bars, 32 checks passed; frozen and antenna not applicable
-own checks               all passed (equivalence, scan shift, four-state, floorplan
-                         and routing targets, flat timing, SLVT share, memory map,
-                         16 and 8 lanes)
-======================== ============================================================
-
-After the release the bench gained the cbcount run (commit ``35983a3``),
-and the proofs tried on the mutant survivors were added with their harnesses.
-The RTL, constraints and flow did not change. One ``make signoff`` of
-``35983a3`` on a clean clone (run M4) rebuilt the same layouts, byte for byte,
-and gave:
+Purlin-LBT 1.1 is the current release of the block for chip integration, at
+commit ``35983a3``. It is signed off at both levels with the release bars. It
+differs from release 1.0 (commit ``eb663cd``) only in the bench, which gained
+the cbcount run. The RTL, constraints and flow did not change, and one ``make
+signoff`` of ``35983a3`` on a clean clone with an empty build folder (run M4
+in the run records) rebuilt both layouts byte for byte as in 1.0.
 
 ======================== ============================================================
 run                      result
 ======================== ============================================================
 S10, partition           SIGNOFF PASS with the release bars, 30 checks passed;
-                         mutants 29 of 30 and 19 of 20
-S11, top                 not ended when this was written; every check that had
-                         ended passed; no mutant survivor of 30, two of 20
-own checks               all passed
+                         frozen, antenna, levels and goals not applicable; mutants
+                         29 of 30 and 19 of 20
+S12, top                 SIGNOFF PASS with the release bars, 32 checks passed;
+                         frozen and antenna not applicable; mutants 30 of 30 and
+                         18 of 20
+own checks               all passed (equivalence, scan shift, four-state, floorplan
+                         and routing targets, flat timing, SLVT share, memory map,
+                         16 and 8 lanes)
 ======================== ============================================================
+
+The top's sign-off inside the ``make signoff`` call of M4 (S11) was stopped
+before its verdict, with 24 checks passed and none failed. S12 is that
+sign-off run again in full, on the same clone and build folder, so the top's
+verdict of 1.1 does not come from the single call.
+
+Release 1.0 at ``eb663cd`` was signed off by one ``make signoff`` on a clean
+clone (run M3, 13,681 s), which gave SIGNOFF PASS with the release bars on the
+partition (S8, 30 checks) and on the top (S9, 32 checks), with every own check
+passed.
 
 What is handed over
 -------------------
@@ -55,11 +52,11 @@ Open items
 
 - Mutant survivors without a test that catches them (one of 30 and one of 20
   in the partition, two of 20 at the top, after the cbcount run caught the
-  third), and one top branch that no run reaches (``scan_pick``), as the
+  fifth), and one top branch that no run reaches (``scan_pick``), as the
   verification plan lists. None of the four was shown equivalent in the
   proofs tried. The closure's goal of 30 of 30 and 20 of 20 is not met.
 - The bench's eleven runs take longer than the sign-off's guidance of 40 s on
-  a loaded machine (45.5 s in S10).
+  a loaded machine (45.5 s in S10, 26.2 s in S12).
 - Power and IR drop are estimates: they rest on the SRAMs' stated power and
   typical views and on activity without cell delays. The DRC deck runs on a
   sample of windows.

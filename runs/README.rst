@@ -599,9 +599,30 @@ stuck at 0 in ``u_sb2``, fails the cbcount run::
     ERROR            249389286: CB_COUNT of sub-band 2 reads 0 after 4096 codebook writes
     BENCH FAIL: 2 errors
 
-The verdict of S11, and the checks still running then (clocks, timing
-constraints and planted faults, which passed in S9 on the same layout), are
-not recorded here.
+S11 was stopped before its verdict, together with everything else on the
+machine, while the clocks, timing constraints and planted faults checks were
+still running. We ran the top's sign-off again in full with the release bars
+on the same clean clone and build folder (S12, 7,284 s), and it ended::
+
+    PASS  bench        15 of 15 items passed, 2313 s
+    PASS  coverage     3 of 3 items passed, 3510 s
+    PASS  slack        36 of 36 items passed, 3852 s
+    PASS  mutants      2 of 2 items passed, 5145 s
+            note: survivor 100 (control): rtl/common/lbt_ring_core_side.sv:93: ... in the logic of u_sb3.u_ring_node.u_core_side.read_data
+            note: survivor 109 (control): rtl/common/lbt_ring_core_side.sv:86: ... in the logic of u_sb2.u_ring_node.u_core_side.cmd_data
+    PASS  clocks       16 of 16 items passed, 6025 s
+    PASS  faults       2 of 2 items passed, 1254 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lbt_top: 32 passed; not applicable: frozen, antenna
+
+Its figures equal S9's where the layout sets them (setup +33.1 ps, hold
++4.6 ps at FF, port skew 20.8 ps, 1.83% drop on VDD, 209.44 mW). The mutant
+check caught all 30 mutants of all modules and 18 of the 20 of control logic,
+coverage was 720 of 720 lines and 286 of 287 branches (``scan_pick`` again),
+and the eleven bench runs took 26.2 s. With S10, both levels of ``35983a3``
+are signed off with the release bars. The two sign-offs of the top come from
+one build, but the verdict that counts is not from the single ``make
+signoff`` call, since that call was stopped before the top's sign-off ended.
 
 Flow gate on a stale pending row
 --------------------------------

@@ -11,36 +11,33 @@ beam scheduler.
 
 ![Routed top level](doc/images/lbt_top_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `eb663cd`, and it is **signed off at both levels**. One
-`make signoff` of that commit on a clean clone with an empty build folder
-(run M3 in `runs/README.rst`, 13,681 s) rebuilt both levels to GDS and their
-hand-off views, ran the sign-off command with the release bars on each level
-in turn and the project's own checks beside them, and gave:
+Release 1.1 is commit `35983a3`, and it is **signed off at both levels** with
+the release bars. It differs from 1.0 only in the bench, which gained the
+cbcount run (`CB_COUNT` of three partitions across the carry into bit 12).
+One `make signoff` of that commit on a clean clone with an empty build folder
+(run M4 in `runs/README.rst`) rebuilt both layouts byte for byte as in 1.0,
+ran the project's own checks (all passed) and gave:
 
-- the partition, whole sign-off S8: **SIGNOFF PASS lbt_subband: 30 passed**
+- the partition, whole sign-off S10: **SIGNOFF PASS lbt_subband: 30 passed**
   (not applicable: frozen, antenna, levels, goals);
-- the top, whole sign-off S9: **SIGNOFF PASS lbt_top: 32 passed**;
-- the project's own checks: all passed.
+- the top, whole sign-off S12: **SIGNOFF PASS lbt_top: 32 passed** (not
+  applicable: frozen, antenna).
 
-Since the release the bench has gained the cbcount run (commit `35983a3`),
-which takes `CB_COUNT` of three partitions across the carry into bit 12 and
-catches the top's survivor there in a hand run. A repeat of the whole release
-run on that commit (run M4) rebuilt both layouts byte for byte as in M3 and
-gave the partition **SIGNOFF PASS lbt_subband: 30 passed** again with the
-release bars (S10). The top's sign-off of the same run (S11) had passed each
-of the 24 checks that had ended when this was written, with none failed, among
-them the mutant check, which lists no survivor among the 30 mutants of all
-modules and the same two as S9 among the 20 of control logic. The `CB_COUNT`
-bit 12 mutant (number 24) fails the cbcount run there (`CB_COUNT of sub-band 2
-reads 0 after 4096 codebook writes`). The top's verdict of M4 is not in, so
-its other figures stay those of S9.
+The top's sign-off inside that `make signoff` call (S11) was stopped before
+its verdict, with 24 checks passed and none failed. S12 is the same sign-off
+run again in full on the same clone and build folder, so the top's verdict
+does not come from the single call.
 
-The release note is `doc/release.rst`. The figures below are from M3. Figures
-that rest on the SRAMs' typical-only views, on their stated power or on the
-partition's abstract are estimates, as the sign-off command notes. Later
-commits change the bench, the proofs and the documents only.
+Release 1.0 is commit `eb663cd`. One `make signoff` of it on a clean clone
+(run M3, 13,681 s) gave SIGNOFF PASS at both levels with the release bars
+(S8, S9), and every layout figure below is from M3, which M4 repeated.
+
+The release note is `doc/release.rst`. Figures that rest on the SRAMs'
+typical-only views, on their stated power or on the partition's abstract are
+estimates, as the sign-off command notes. Commits after `35983a3` change the
+proofs and the documents only.
 
 ## Targets and results
 
@@ -66,7 +63,7 @@ commits change the bench, the proofs and the documents only.
 | power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S8, S9 |
 | coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S8, S9 |
 | mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S8, S9 |
-| | with the cbcount run | partition 29 of 30, 19 of 20; top: no survivor of 30, the same two of 20 (S11's mutant check, before its verdict) | S10, S11 |
+| | release 1.1, with the cbcount run | partition 29 of 30, 19 of 20; top 30 of 30, 18 of 20 | S10, S12 |
 | planted faults | each caught | partition 6 of 6, top 2 of 2 | S8, S9 |
 | port buffers | a buffer at every switching port | every port buffered | S9 |
 | router DRC, DRC deck, LVS | clean | clean at both levels | S8, S9 |
@@ -93,8 +90,8 @@ by the sign-off's rebuilt check at each level.
 
 ## Closed and open
 
-Closed by the sign-off command in M3, with the release bars: every check of
-the partition (S8) and of the top (S9). Not applicable, with the sign-off's
+Closed by the sign-off command with the release bars: every check of the
+partition and of the top, in M3 (S8, S9) and again for release 1.1 (S10, S12). Not applicable, with the sign-off's
 reasons: antenna (the kit has no antenna rules, so there is nothing to check
 or repair; the flow keeps its antenna report as a count only), frozen (there
 is no ECO configuration), and in the partition levels and goals (it holds no
@@ -124,9 +121,9 @@ Open, and what was noticed:
   never gives such a reset, and the interface gives the minimum.
 - The cbcount run uses a 4 ns core clock, so `CB_COUNT` past 4,095 is checked
   only there, in three of the six partitions, and its wrap not at all. The
-  eleven runs took 35.5 s in a bench-only run and 36.2 s in S11, but 45.5 s
-  in S10, beside the own checks and two model checks, which is over the
-  sign-off's guidance of 40 s.
+  eleven runs took 35.5 s in a bench-only run, 36.2 s in S11 and 26.2 s in
+  S12, but 45.5 s in S10, beside the own checks and two model checks, which
+  is over the sign-off's guidance of 40 s.
 - A host with two requests in flight to one ring node can find one of them
   refused on every pass. The interface now gives the rule of one request in
   flight per node for bulk loads.
@@ -157,8 +154,8 @@ Open, and what was noticed:
 
 CI (`.ci/run` on a clean clone of commit `a1f4597` with an empty `HOME`) ended
 `15 passed, 0 failed` after about 97 minutes, with the release run M3 beside
-it on the same machine, and CI passed again on the landing of `6d9cc01` (5,847
-s).
+it on the same machine, and CI passed again on the landings of `6d9cc01` (5,847
+s) and `19b2169` (5,865 s).
 
 ## RTL freeze
 
