@@ -13,6 +13,7 @@ HANDOFF_VIEWS := $(HANDOFF_TEXT) $(addprefix $(HANDOFF)/$(LEVEL),.gds .def .v $(
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/reports/handoff_$(mode).txt)
 
 include tools/tools.mk
+include proofs/invariant_command.mk
 include flow/settings/$(LEVEL).mk
 
 RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
@@ -41,6 +42,7 @@ help:
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
 	@echo "make vt-check                  SLVT share of both final netlists and of the die"
 	@echo "make proofs                    equivalence proofs of the mutant survivors (not in CI, long)"
+	@echo "make invariant-command[-fail]  invariant proofs of the command path survivors, and their bad inputs"
 
 setup: $(KIT)
 synth: $(BUILD)/1_synth.v
