@@ -32,11 +32,11 @@ lbt_top,die_area_um2,133252
 lbt_top,die_aspect,2
 lbt_top,excepted_endpoints,356
 lbt_top,exceptions,12
-lbt_top,hold_slack_ns,0.000681
+lbt_top,hold_slack_ns,0.004633
 lbt_top,max_delays_ns,5.7407
 lbt_top,period_ns,0.7407
-lbt_top,power_mw,209.706
-lbt_top,setup_slack_ns,0.025832
+lbt_top,power_mw,209.437
+lbt_top,setup_slack_ns,0.033148
 lbt_top,synth_cells,33156
 lbt_top,timed_endpoints,62366
 lbt_top,wire_length_um,617625

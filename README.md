@@ -148,9 +148,11 @@ Open, and what was noticed:
 - The top's flow repairs hold against more uncertainty than the SDC's (8 ps
   more at every register, 18 ps at the west strip), because sign-off's own
   extraction reads some paths a few ps worse; the run records give the cause.
-- `runs/signoff.csv` holds the top's slack figures of an earlier recorded run
-  (+25.8 ps setup, +0.7 ps hold), which lie within the record check's
-  tolerance of 2% of the period of those of S9, so it was not recorded again.
+- `runs/signoff.csv` holds the top's slack and power as recorded by a sign-off
+  run with `--only slack,power --record` on the build of S12 (+33.1 ps,
+  +4.6 ps, 209.44 mW). Its other figures come from earlier recorded runs and
+  lie within the record check's 2% of S10's and S12's (the top's wire length
+  617,625 µm against 619,125 µm in S12).
 
 CI (`.ci/run` on a clean clone of commit `a1f4597` with an empty `HOME`) ended
 `15 passed, 0 failed` after about 97 minutes, with the release run M3 beside
