@@ -14,6 +14,7 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/reports/handoff_$(mod
 
 include tools/tools.mk
 include proofs/invariant_command.mk
+include proofs/invariant_snapshot.mk
 include flow/settings/$(LEVEL).mk
 
 RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
@@ -43,6 +44,8 @@ help:
 	@echo "make vt-check                  SLVT share of both final netlists and of the die"
 	@echo "make proofs                    equivalence proofs of the mutant survivors (not in CI, long)"
 	@echo "make invariant-command[-fail]  invariant proofs of the command path survivors, and their bad inputs"
+	@echo "make invariant-snapshot[-fail] invariant proofs of the snapshot survivors, and their bad inputs"
+	@echo "make invariant-snapshot-scan-pick  search for both snapshot buffers full (the scan_pick branch)"
 
 setup: $(KIT)
 synth: $(BUILD)/1_synth.v
