@@ -106,15 +106,27 @@ top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254
 
 Open, and what was noticed:
 
-- Mutant survivors, listed with their reasons in the verification plan: the
-  core side's read and command data taken outside their enables at the top,
-  and in the partition the edge registers without their reset and a snapshot
-  start during a conversion. `CB_COUNT` bit 12, the fifth, now has the
-  cbcount run. The four were tried in harnesses of their real neighbours with
-  the equivalence checker and then an open model checker (`doc/proofs.rst`,
-  `make proofs`), and none was shown equivalent. `make proofs-fail` does not
-  yet see a known difference inside the snapshot harness either. The goal of
-  30 of 30 and 20 of 20 is not met.
+- The sign-off's mutant check still lists four survivors (29 of 30 and 19
+  of 20 in the partition, 30 of 30 and 18 of 20 at the top): the core side's
+  read and command data taken outside their enables, and in the partition the
+  edge register `snap` without its reset and a snapshot start during a
+  conversion. No legal run can catch them. The equivalence checker and
+  miters gave no answer (`make proofs`), and proofs by invariant in one copy
+  of the design now show all four to change no output, in functional mode,
+  from the first core reset of the specified length on (`doc/proofs.rst`,
+  `make invariant-command`, `make invariant-snapshot`, each with its
+  `-fail` target). Their last step, from the invariant to equal outputs, is
+  argued from the RTL text, and the open model checker stands in for the
+  equivalence checker there. So the goal of 30 of 30 and 20 of 20 is met by
+  proof for these four, not in the sign-off's count. `make proofs-fail`
+  does not see a known difference inside the snapshot miter harness, and
+  stays in as a listed miss.
+- A ring reset does not clear a remote threshold or COT read that the top's
+  register block has started (`thr_read_req`, `cot_read_req`). The read data
+  proof at the top holds only because the threshold unit answers in a gap of
+  `capture_valid`, which the partition's `eng_valid` proof and an argued
+  registering step give. With `capture_valid` free the late answer completes
+  the next command early (proofs document, Command path, F6).
 - The model check of the command data mutant found that after a core reset
   shorter than its specified minimum the partition can write a codebook word
   that the ring side has already dropped and reported as refused. The bench
@@ -173,7 +185,7 @@ commit.
 
 The project needs the installed tools named in `tools/README.rst` (synthesis,
 place and route, simulation and equivalence), OpenROAD, KLayout, Verilator,
-Python 3 with pytest, ImageMagick for the document pictures, the ASAP7 kit
+Python 3 with pytest, SymbiYosys with Yosys and ABC for the proofs, ImageMagick for the document pictures, the ASAP7 kit
 under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`.
 `build/` is created by the flow and is not part of the repository.
 
@@ -190,6 +202,7 @@ under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`.
 | `make memmap-check`, `make lanes-latency` | the memory map on the macro models, and the bench at 32, 16 and 8 lanes |
 | `make top-readme-picture`, `top-floorplan-picture`, `top-congestion-picture`; `make LEVEL=lbt_subband doc-picture macro-picture congestion-picture` | the pictures under `doc/images/` |
 | `make proofs`, `make proofs-fail` | equivalence proofs of the mutant survivors in their harnesses, and the same flow on two mutants that do change an output (not in CI, hours) |
+| `make invariant-command`, `make invariant-snapshot`, each with `-fail` | proofs by invariant of the four survivors, and their bad inputs with traces (not in CI, about 7 and 12 minutes); `make invariant-snapshot-scan-pick` searches for both snapshot buffers full |
 | `make signoff` | both levels from a clean checkout, the sign-off command on each with the release bars, and the project's own checks |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
