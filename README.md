@@ -140,8 +140,10 @@ Open, and what was noticed:
   refused on every pass. The interface now gives the rule of one request in
   flight per node for bulk loads.
 - One branch of the top is not reached: the choice of the older buffer when
-  both snapshot buffers are full (`scan_pick`). No proof that it cannot be
-  reached was found, so it is not excluded.
+  both snapshot buffers are full (`scan_pick`). A model check found the
+  sequence that reaches it, with a shortened scan, so it is reachable and is
+  not excluded. The last `CTRL` write of that sequence must take effect in one
+  exact core cycle, which no bench run hits yet.
 - The core reset run's check of refused requests uses a bound of 16 ns from
   the pin, which the interface states, and the core reset in that run lands
   at a fixed beam rather than at a random point of the scan.
