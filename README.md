@@ -36,8 +36,9 @@ Release 1.0 is commit `eb663cd`. One `make signoff` of it on a clean clone
 
 The release note is `doc/release.rst`. Figures that rest on the SRAMs'
 typical-only views, on their stated power or on the partition's abstract are
-estimates, as the sign-off command notes. Commits after `35983a3` change the
-proofs and the documents only.
+estimates, as the sign-off command notes. Commits after `35983a3` add proofs
+and their make targets, renew the record file and change documents. None
+changes the RTL, the bench, the constraints or the flow.
 
 ## Targets and results
 
