@@ -95,7 +95,8 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=registers",
-      "+test=cbcount"
+      "+test=cbcount",
+      "+test=scanpick"
     ]
   },
   "flow": {

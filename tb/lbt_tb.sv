@@ -2713,6 +2713,280 @@ module lbt_tb;
     check_codebook_counts();
   endtask
 
+  // Both snapshot buffers full
+
+  // While the skip queue is full, pause cannot drop a buffer, so both buffers end up full when
+  // pause lands in exactly the cycle after a window close that refills the buffer whose scan
+  // has just ended. The run places that close from its own clocks. A CTRL write whose header
+  // enters on ring edge n toggles the top node's request on edge n + REQUEST_RING_EDGES, and
+  // the slot controller sees the new value REQUEST_CORE_CYCLES after the first core edge that
+  // follows. These numbers and PACE_SCAN_END were measured once with a monitor on the design,
+  // and a miss moves the close by one cycle for the next attempt.
+  localparam int REQUEST_RING_EDGES = 2;
+  localparam int REQUEST_CORE_CYCLES = 3;
+
+  // From the first paced packet to the capture of beam 127, with PACE_GAP cycles after each
+  // packet and the stream stopped once beam PACE_LAST_BEAM has left
+  localparam int PACE_SCAN_END = 403;
+  localparam int PACE_GAP = 32;
+  localparam int PACE_LAST_BEAM = 124;
+
+  localparam int HELD_BEAM = 112;
+  localparam int OVERRUN_SPACING = 292;
+  localparam int SCANPICK_ATTEMPTS = 6;
+
+  localparam int ATTEMPT_EARLY = 0;
+  localparam int ATTEMPT_FULL = 1;
+  localparam int ATTEMPT_LATE = 2;
+  localparam int ATTEMPT_OTHER = 3;
+
+  int scanpick_unreported = 0;
+
+  // A quarter period after the rising edge that starts the given cycle
+  task automatic quarter_at(longint target);
+    do begin
+      @(posedge core_clk);
+      #(core_period / 4);
+    end while (cycle < target);
+  endtask
+
+  task automatic strobe_at(int window, longint at);
+    quarter_at(at - 3);
+    if (cycle != at - 3 || slot_plan.size() > 0 || driving_window)
+      error($sformatf("the strobe for cycle %0d cannot be placed at cycle %0d", at, cycle));
+    next_strobe = at - 1;
+    slot_plan.push_back(window);
+  endtask
+
+  function automatic int packets_out();
+    return beam_packets + cot_replies + skip_overrun_seen + skip_paused_seen;
+  endfunction
+
+  // One packet at a time, each followed by PACE_GAP cycles with res_tready low, so that the
+  // result FIFO stays at its hold level and no skip report can enter it
+  task automatic pace_stream(int number);
+    int sent;
+    while (!(rx_slot == number && rx_beam > PACE_LAST_BEAM)) begin
+      sent = packets_out();
+      ready_mode = READY_ALWAYS;
+      for (int waited = 0; packets_out() == sent; waited++) begin
+        quarter_at(cycle + 1);
+        if (waited > 200) begin
+          error("no packet left the stream while it was paced");
+          ready_mode = READY_LOW;
+          return;
+        end
+      end
+      ready_mode = READY_LOW;
+      quarter_at(cycle + PACE_GAP);
+    end
+  endtask
+
+  // Ring edge n as the ring host counts it after the release
+  realtime ring_reference_time;
+  longint  ring_reference_edge;
+
+  function automatic realtime ring_edge_time(longint ring_edge);
+    return ring_reference_time + (ring_edge - ring_reference_edge) * ring_period;
+  endfunction
+
+  // Rising core edge m sets cycle to m
+  function automatic realtime core_edge_time(longint m);
+    return $rtoi(((2 * m - 1) * core_period / 2.0) * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic longint first_core_edge_after(realtime at);
+    longint m;
+    m = longint'(at / core_period);
+    while (m > 1 && core_edge_time(m - 1) > at)
+      m--;
+    while (core_edge_time(m) <= at)
+      m++;
+    return m;
+  endfunction
+
+  function automatic longint pause_cycle_of(longint ring_edge);
+    return first_core_edge_after(ring_edge_time(ring_edge + REQUEST_RING_EDGES)) + REQUEST_CORE_CYCLES;
+  endfunction
+
+  // The write is kept as a change under way until pause is cleared, because the older
+  // buffer's scan may start just before it lands and leave the held stream much later
+  task automatic pause_on_edge(longint ring_edge);
+    logic [1:0] outcome;
+    logic [31:0] value;
+    bit lost;
+    realtime entry_time;
+    pause_early.push_back(cycle);
+    pause_late.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    pause_to.push_back(1);
+    ring_once_at(int'(ring_edge), OP_WRITE, 0, REG_CTRL, {64'd0, 32'h3}, outcome, value, lost, entry_time);
+    if (outcome != OUTCOME_ACCEPTED)
+      error($sformatf("the timed CTRL write gave outcome %0d%s", outcome, lost ? " (lost)" : ""));
+    else
+      register_accepted(REG_CTRL, 32'h3);
+  endtask
+
+  // Slot A is scanned and held near its end while slot B waits full. Four windows are dropped
+  // as overruns, so that their reports fill the skip queue, and window F closes in the cycle
+  // after A's scan ends, with pause meant to land in the next one. A mirrored attempt puts A
+  // into buffer 1 and B into buffer 0.
+  task automatic scanpick_attempt(bit mirrored, int shift, output int result);
+    int slot_a;
+    int slot_b;
+    int slot_f;
+    int first_overrun;
+    int window_length;
+    longint seen;
+    longint entry_edge;
+    longint pause_cycle;
+    longint close_f;
+    longint strobe_f;
+    longint pace_start;
+    logic [31:0] status;
+
+    // Windows A and B
+    window_length = window_length_effective();
+    allow_default = ALLOW_BEAMS;
+    slot_a = int'(slot_next) + (mirrored ? 1 : 0);
+    slot_b = slot_a + 1;
+    first_overrun = slot_a + 2;
+    slot_f = slot_a + 6;
+    slot_period = 320;
+    quarter_at(cycle + 1);
+    next_strobe = cycle + 4;
+    if (mirrored) begin
+      // A window ahead of A keeps buffer 0 busy, and B closes once that window's scan has ended
+      slot_plan = '{9, 2};
+      wait_slots_driven();
+      wait_slot_reported(slot_a - 1);
+      quarter_at(cycle + 1);
+      next_strobe = cycle + 4;
+      slot_plan = '{3};
+    end else begin
+      slot_plan = '{2, 3};
+    end
+    wait_slots_driven();
+
+    // Stream held near the end of A's scan
+    while (!(rx_slot == slot_a && rx_beam > HELD_BEAM))
+      quarter_at(cycle + 1);
+    ready_mode = READY_LOW;
+    seen = cycle;
+
+    // First ring edge that leaves room for the overrun windows
+    @(negedge ring_clk);
+    ring_reference_time = $realtime - ring_period / 2.0;
+    ring_reference_edge = u_ring.edges_since_release;
+    entry_edge = ring_reference_edge + 4;
+    while (pause_cycle_of(entry_edge) < seen + 16 + 3 * OVERRUN_SPACING + 2 * (window_length + 1) + 60)
+      entry_edge++;
+    pause_cycle = pause_cycle_of(entry_edge);
+    close_f = pause_cycle - 1 + shift;
+    strobe_f = close_f - window_length - 1;
+    pace_start = close_f - 1 - PACE_SCAN_END;
+    if (pace_start <= cycle)
+      error($sformatf("the paced stream would have to start at cycle %0d, before cycle %0d", pace_start, cycle));
+    note($sformatf("slot %0d held at cycle %0d, pause due in cycle %0d from ring edge %0d, slot %0d to close in cycle %0d",
+                   slot_a, seen, pause_cycle, entry_edge, slot_f, close_f));
+
+    fork
+      begin
+        allow_default = ALLOW_SKIP_OVERRUN;
+        for (int i = 0; i < 4; i++)
+          strobe_at(4 + i, seen + 16 + OVERRUN_SPACING * i);
+        wait_slots_driven();
+        allow_default = ALLOW_BEAMS;
+        strobe_at(8, strobe_f);
+      end
+      begin
+        quarter_at(pace_start);
+        pace_stream(slot_a);
+      end
+      pause_on_edge(entry_edge);
+    join
+    wait_slots_driven();
+
+    // Both buffers taken and no scan running, or B's scan begun before pause landed
+    quarter_at(close_f + 60);
+    reg_read(0, REG_STATUS, status);
+    if (status[3:0] != 4'b0100 && status[3:0] != 4'b0110)
+      error($sformatf("STATUS reads %h with pause set after slot %0d closed, expected 4 or 6", status, slot_f));
+
+    // Pause cleared before the stream goes: B, the older snapshot, must leave first
+    set_ctrl(32'h1);
+    quarter_at(cycle + 40);
+    ready_mode = READY_ALWAYS;
+    wait_slot_reported(slot_b);
+    for (int waited = 0; waited < 400 && slot_status[slot_f] == SLOT_WAITING; waited++)
+      @(negedge core_clk);
+    if (slot_status[slot_f] == SLOT_WAITING) begin
+      // F closed under pause with the skip queue full, so it is counted but not reported
+      if (status[3:0] != 4'b0100)
+        error($sformatf("slot %0d was neither scanned nor reported, but STATUS read %h", slot_f, status));
+      if (!pause_possible_between(slot_close[slot_f], slot_close[slot_f]))
+        error($sformatf("slot %0d was dropped without a report although pause was 0 at its close", slot_f));
+      slot_status[slot_f] = SLOT_SKIPPED;
+      scanpick_unreported++;
+      result = ATTEMPT_EARLY;
+    end else begin
+      wait_slot_reported(slot_f);
+      if (slot_status[slot_f] != SLOT_DONE)
+        result = ATTEMPT_OTHER;
+      else if (status[3:0] == 4'b0100)
+        result = ATTEMPT_FULL;
+      else
+        result = ATTEMPT_LATE;
+    end
+    if (slot_status[slot_b] != SLOT_DONE)
+      result = ATTEMPT_OTHER;
+    for (int n = first_overrun; n < first_overrun + 4; n++)
+      if (slot_status[n] != SLOT_SKIPPED)
+        error($sformatf("slot %0d closed while both buffers were taken but was %s", n,
+                        slot_status[n] == SLOT_DONE ? "scanned" : "never reported"));
+    check_reg(0, REG_SKIPS, {16'(skip_paused_seen + scanpick_unreported), 16'(skip_overrun_seen)});
+  endtask
+
+  task automatic run_scanpick();
+    int beams [$];
+    int shift;
+    int result;
+    int hits;
+    string outcome_name [4];
+    outcome_name = '{"pause landed before the close", "both buffers full",
+                     "pause landed after the older buffer's scan began", "another outcome"};
+    beams = '{0, 127};
+    setup_short_windows();
+    foreach (beams[i])
+      queue_thresholds(beams[i]);
+    load_beams(beams, 0);
+    run_work();
+    settle();
+
+    // A late pause moves the close one cycle later, an early one a cycle earlier. The older
+    // buffer is 1 in the first orientation and 0 in the mirrored one.
+    shift = 0;
+    for (int mirrored = 0; mirrored < 2; mirrored++) begin
+      hits = 0;
+      for (int attempt = 0; attempt < SCANPICK_ATTEMPTS && hits == 0; attempt++) begin
+        scanpick_attempt(mirrored[0], shift, result);
+        $display("scanpick %s attempt %0d, shift %0d: %s", mirrored ? "mirrored" : "first", attempt, shift,
+                 outcome_name[result]);
+        if (result == ATTEMPT_FULL)
+          hits++;
+        else if (result == ATTEMPT_LATE)
+          shift++;
+        else if (result == ATTEMPT_EARLY)
+          shift--;
+      end
+      if (hits == 0)
+        error($sformatf("no attempt of %0d held both snapshot buffers full%s", SCANPICK_ATTEMPTS,
+                        mirrored ? " with the older one in buffer 0" : ""));
+    end
+    drain();
+    check_reg(0, REG_SLOT, slot_next - 1);
+    check_reg(0, REG_SKIPS, {16'(skip_paused_seen + scanpick_unreported), 16'(skip_overrun_seen)});
+  endtask
+
   // ------------------------------------------------------------------
   // Run control
 
@@ -2798,6 +3072,7 @@ module lbt_tb;
       "resets":       run_resets();
       "registers":    run_registers();
       "cbcount":      run_cbcount();
+      "scanpick":     run_scanpick();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
