@@ -275,7 +275,9 @@ When a window closes the top does one of three things:
 Skipped-slot reports wait in a queue of four for the result stream. A window
 that closes while four reports are already waiting (the stream held back for
 several slots) is still dropped and counted in ``SKIPS``, but sends no report.
-A dropped buffer under pause waits until the queue has room.
+A dropped buffer under pause waits until the queue has room. If pause is
+cleared while it still waits, it is not dropped and is scanned as a full
+buffer.
 
 A full buffer is scanned when the projection engine is idle and ``CTRL.pause``
 is 0, the older of two full buffers first. A buffer is free again when the
@@ -287,7 +289,8 @@ and a conversion in progress, are dropped, and each of their slots is reported
 as skipped with reason 2. ``STATUS.paused`` reads 1 when pause is set, no scan
 is running and no buffer is full or being converted. From then on no scan reads
 the codebook until pause is cleared. The first scan after pause clears uses the
-first window that closes after that.
+first window that closes after that, unless a buffer still waited for room in
+the queue when pause was cleared.
 
 Codebook writes against the scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,4 +507,5 @@ request accepted before a core or ring reset     may be dropped; the host reload
 request while a core reset is announced          refused
 back-pressure when a window closes               both buffers taken: the new window is dropped, skip 1
 pause set with a full buffer                     buffer dropped, skip 2; running scan completes
+pause cleared while a dropped buffer waits       buffer kept and scanned, older of two first
 ================================================ =====================================================

@@ -624,6 +624,47 @@ are signed off with the release bars. The two sign-offs of the top come from
 one build, but the verdict that counts is not from the single ``make
 signoff`` call, since that call was stopped before the top's sign-off ended.
 
+Proofs and the scanpick run after release 1.1
+---------------------------------------------
+
+The four mutant survivors that no legal run can catch were taken up again by
+proofs by invariant (proofs document), which prove in one copy of the design
+that the cycle in which a mutant would first differ never comes. The runs in
+this tree, on one thread each, gave::
+
+    reset reset: proved in 324 s
+    partition read_data: proved in 113 s
+    partition cmd_data: proved in 359 s
+    top read_data: proved in 19 s
+    top cmd_data: proved in 6 s
+    start_idle: proved, 17.65 s
+    snap_miter: proved, 22.92 s
+
+and every bad input of both ``-fail`` targets ended with its trace. The
+sign-off's count of survivors does not change, because its own proof takes
+the mutated module alone.
+
+The model check of the slot controller also showed that both snapshot buffers
+can be full at once, which the top's one unreached branch needs. The bench
+gained the scanpick run (commit ``0d0c76c``), which gives that sequence from
+the ports. It was checked by sign-off runs with ``--only`` at the top, on
+M4's build for the netlists:
+
+===== ======================================== ===========================================
+run   what                                     result
+===== ======================================== ===========================================
+B1    bench, twelve runs                       PASS, 25.3 s in all, scanpick 0.87 s
+C1    coverage                                 720 of 720 lines, 287 of 287 branches
+G1    gate-level, synthesized and final        PASS, 24 of 24 items
+      netlists
+===== ======================================== ===========================================
+
+The partition's gate-level and mutant checks, the top's mutant check and a
+release run with the new run were not made. The run also found a case that
+the interface did not state, a pause cleared while a dropped buffer still
+waits for room in the skip queue, in which the design keeps the buffer and
+scans it. The interface now says so.
+
 Flow gate on a stale pending row
 --------------------------------
 

@@ -37,8 +37,11 @@ Release 1.0 is commit `eb663cd`. One `make signoff` of it on a clean clone
 The release note is `doc/release.rst`. Figures that rest on the SRAMs'
 typical-only views, on their stated power or on the partition's abstract are
 estimates, as the sign-off command notes. Commits after `35983a3` add proofs
-and their make targets, renew the record file and change documents. None
-changes the RTL, the bench, the constraints or the flow.
+and their make targets, renew the record file, add the bench's scanpick run
+(commit `0d0c76c`) with the interface's rule for a pause cleared while a
+dropped buffer waits, and change documents. None changes the RTL, the
+constraints or the flow. The scanpick run has not yet been through a release
+run (see Closed and open).
 
 ## Targets and results
 
@@ -63,6 +66,7 @@ changes the RTL, the bench, the constraints or the flow.
 | static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top 1.83% VDD, 1.72% VSS; sum 2.09% VDD, 1.97% VSS | S8, S9 |
 | power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S8, S9 |
 | coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S8, S9 |
+| | with the scanpick run | top 100%, 100% (287 of 287) | C1 |
 | mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S8, S9 |
 | | release 1.1, with the cbcount run | partition 29 of 30, 19 of 20; top 30 of 30, 18 of 20 | S10, S12 |
 | planted faults | each caught | partition 6 of 6, top 2 of 2 | S8, S9 |
@@ -140,11 +144,14 @@ Open, and what was noticed:
 - A host with two requests in flight to one ring node can find one of them
   refused on every pass. The interface now gives the rule of one request in
   flight per node for bulk loads.
-- One branch of the top is not reached: the choice of the older buffer when
-  both snapshot buffers are full (`scan_pick`). A model check found the
-  sequence that reaches it, with a shortened scan, so it is reachable and is
-  not excluded. The last `CTRL` write of that sequence must take effect in one
-  exact core cycle, which no bench run hits yet.
+- The top's one unreached branch of the release runs, the choice of the older
+  buffer when both snapshot buffers are full (`scan_pick`), is reached by the
+  scanpick run added since (commit `0d0c76c`): a coverage-only sign-off run
+  of the top gave 287 of 287 branches (C1), and a gate-level-only run passed
+  all 24 items on M4's netlists (G1). The run has not yet been through the
+  partition's gate-level and mutant checks or a release run. Its placement
+  latencies were measured once with a monitor outside the bench, so a change
+  of the design's latencies would make it fail rather than pass.
 - The core reset run's check of refused requests uses a bound of 16 ns from
   the pin, which the interface states, and the core reset in that run lands
   at a fixed beam rather than at a random point of the scan.
