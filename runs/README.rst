@@ -657,10 +657,12 @@ B1    bench, twelve runs                       PASS, 25.3 s in all, scanpick 0.8
 C1    coverage                                 720 of 720 lines, 287 of 287 branches
 G1    gate-level, synthesized and final        PASS, 24 of 24 items
       netlists
+B2    bench at the partition's sign-off        PASS, 16 of 16 items
 ===== ======================================== ===========================================
 
 The partition's gate-level and mutant checks, the top's mutant check and a
-release run with the new run were not made. The run also found a case that
+release run with the new run were not made. B1 ran in a working copy with
+the same bench and design files as ``0d0c76c``, the others on ``0d0c76c``. The run also found a case that
 the interface did not state, a pause cleared while a dropped buffer still
 waits for room in the skip queue, in which the design keeps the buffer and
 scans it. The interface now says so.
