@@ -21,6 +21,8 @@ RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
 SETTINGS := flow/settings/$(LEVEL).tcl
 SDC := constraints/$(LEVEL).sdc /opt/signoff/sdc.tcl
 SESSION := flow/scripts/open.tcl flow/scripts/checkpoint.tcl
+# Figures that the flow's gate reads, written by the global-route and final stages
+STAGE_FIGURES := flow/scripts/stage_figures.tcl tools/hooks/wiring_check.tcl
 # Each checkpoint has a stamp beside it with the hash of all that its stage reads. The stamp is
 # rewritten only when that hash changes, so a stage is redone on new content, whatever the dates.
 STAMP = $(PYTHON) flow/setup/stamp.py
@@ -103,9 +105,9 @@ $(eval $(call stage,3_scan,$(BUILD)/2_floorplan.odb,scan_swap))
 $(eval $(call stage,4_pdn,$(BUILD)/3_scan.odb,power_grid))
 $(eval $(call stage,5_place,$(BUILD)/4_pdn.odb,place,flow/scripts/scan_stitch.tcl))
 $(eval $(call stage,6_cts,$(BUILD)/5_place.odb,clock_tree,$(REPAIR_SCRIPTS)))
-$(eval $(call stage,7_grt,$(BUILD)/6_cts.odb,global_route,$(REPAIR_SCRIPTS)))
+$(eval $(call stage,7_grt,$(BUILD)/6_cts.odb,global_route,$(REPAIR_SCRIPTS) $(STAGE_FIGURES)))
 $(eval $(call stage,8_route,$(BUILD)/7_grt.odb,detail_route,$(REPAIR_SCRIPTS)))
-$(eval $(call stage,9_final,$(BUILD)/8_route.odb,final,$(REPAIR_SCRIPTS)))
+$(eval $(call stage,9_final,$(BUILD)/8_route.odb,final,$(REPAIR_SCRIPTS) $(STAGE_FIGURES)))
 
 # Side files of the final stage
 $(BUILD)/9_final.def $(BUILD)/9_final.spef: $(BUILD)/9_final.odb ;

@@ -66,10 +66,10 @@ $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_pdn.odb,top_place,flow/scripts/sc
 TOP_STAGE_SCRIPTS := flow/scripts/top_views.tcl flow/scripts/top_report.tcl flow/scripts/top_route_guards.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_strip_clock.tcl
 $(eval $(call top_stage,5_1_cts,$(TOP_BUILD)/5_place.odb,top_clock_tree,$(TOP_STAGE_SCRIPTS)))
-$(eval $(call top_stage,5_2_grt,$(TOP_BUILD)/5_1_cts.odb,top_global_route,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,5_2_grt,$(TOP_BUILD)/5_1_cts.odb,top_global_route,$(TOP_STAGE_SCRIPTS) $(STAGE_FIGURES)))
 $(eval $(call top_stage,5_3_route,$(TOP_BUILD)/5_2_grt.odb,top_detail_route,$(TOP_STAGE_SCRIPTS)))
 $(eval $(call top_stage,5_4_eco,$(TOP_BUILD)/5_3_route.odb,top_eco,$(TOP_STAGE_SCRIPTS)))
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_eco.odb,top_final,$(TOP_STAGE_SCRIPTS)))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_eco.odb,top_final,$(TOP_STAGE_SCRIPTS) $(STAGE_FIGURES)))
 
 # Picture of the placed top
 $(TOP_BUILD)/reports/5_place.stamp: FORCE | $(TOP_BUILD)/5_place.odb
@@ -215,27 +215,33 @@ top-handoff-update: top-handoff
 	cp $(TOP_HANDOFF_TEXT) handoff/
 
 # Flat timing across the hierarchy: the top's and the partition's final netlists and SPEF, one
-# session for each mode. The partition's files are read as they stand and never made from here,
-# so that this target cannot start a partition build.
+# session for each mode, then the flow's gate on both modes' slack. FLAT_TOP_STAGE names the top's
+# last stage (an ECO's, say), and the results go to a folder flat beside it. The partition's files
+# are read as they stand and never made from here, so that this target cannot start a partition
+# build.
 PARTITION_FINAL ?= build/lbt_subband/9_final
-TOP_FLAT := $(TOP_BUILD)/flat
-TOP_FLAT_INPUTS := $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(PARTITION_FINAL).v $(PARTITION_FINAL).spef
+FLAT_TOP_STAGE ?= $(TOP_BUILD)/6_final
+FLAT_BUILD := $(patsubst %/,%,$(dir $(FLAT_TOP_STAGE)))
+TOP_FLAT := $(FLAT_BUILD)/flat
+TOP_FLAT_INPUTS := $(FLAT_TOP_STAGE).v $(FLAT_TOP_STAGE).spef $(PARTITION_FINAL).v $(PARTITION_FINAL).spef
+FLAT_TIMED = /usr/bin/time -a -o $(FLAT_BUILD)/logs/times.txt -f "$(1) %e s %M kB"
 
 .PHONY: top-flat
 top-flat: $(foreach mode,$(TOP_MODES),$(TOP_FLAT)/$(mode)_summary.txt)
+	$(PYTHON) scripts/flow_slack.py --flat $(TOP_FLAT)
 
 define top_flat_mode
-$(TOP_FLAT)/$(1).stamp: FORCE | $(TOP_BUILD)/6_final.odb
+$(TOP_FLAT)/$(1).stamp: FORCE | $(FLAT_TOP_STAGE).odb
 	@test -f $(PARTITION_FINAL).v -a -f $(PARTITION_FINAL).spef || { echo "no $(PARTITION_FINAL).v or .spef"; exit 1; }
-	@mkdir -p $(TOP_FLAT)
+	@mkdir -p $(TOP_FLAT) $(FLAT_BUILD)/logs
 	@$$(STAMP) $$@ --text "$$(PNR)" --text "$$(PNR_VERSION)" scripts/flat_timing.tcl $$(TOP_SETTINGS) $$(TOP_SDC) $$(KIT) \
 		$(TOP_FLAT_INPUTS)
 
 $(TOP_FLAT)/$(1)_summary.txt: $(TOP_FLAT)/$(1).stamp
-	SIGNOFF_MODE=$(1) FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	SIGNOFF_MODE=$(1) FLAT_TOP_NETLIST=$(FLAT_TOP_STAGE).v FLAT_TOP_SPEF=$(FLAT_TOP_STAGE).spef \
 		FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v FLAT_PARTITION_SPEF=$(PARTITION_FINAL).spef FLAT_OUT=$(TOP_FLAT) \
-		$$(call TOP_TIMED,flat_$(1)) $$(PNR) scripts/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$(1).log 2>&1 \
-		|| { tail -n 20 $(TOP_BUILD)/logs/flat_$(1).log; exit 1; }
+		$$(call FLAT_TIMED,flat_$(1)) $$(PNR) scripts/flat_timing.tcl > $(FLAT_BUILD)/logs/flat_$(1).log 2>&1 \
+		|| { tail -n 20 $(FLAT_BUILD)/logs/flat_$(1).log; exit 1; }
 endef
 
 $(foreach mode,$(TOP_MODES),$(eval $(call top_flat_mode,$(mode))))

@@ -4,6 +4,7 @@ set both_corners 1
 source flow/scripts/open.tcl
 source flow/scripts/timing_report.tcl
 source flow/scripts/post_cts.tcl
+source flow/scripts/stage_figures.tcl
 set reports $build/reports
 file mkdir $reports
 
@@ -30,6 +31,7 @@ foreach corner $repair_corners {
     read_spef -corner $corner $::env(FLOW_OUT).spef
 }
 stage_report 9_final
+stage_figures $reports/9_final_summary.txt $reports/9_final_drc.rpt $reports/7_grt_summary.txt
 
 if {$wiring_faults || $drc_count} {
     error "final: $wiring_faults wiring faults and $drc_count router DRC violations"

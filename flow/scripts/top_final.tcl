@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/top_views.tcl
 source flow/scripts/top_report.tcl
+source flow/scripts/stage_figures.tcl
 set reports $build/reports
 file mkdir $reports
 
@@ -31,9 +32,4 @@ foreach scene $repair_corners {
     read_spef -corner $scene $::env(FLOW_OUT).spef
 }
 top_stage_report 6_final
-
-# The router's DRC count goes to the summary, where the flow's slack gate holds it to zero
-# unless the pending list names it
-set summary [open $reports/6_final_summary.txt a]
-puts $summary "router_drc $drc_count"
-close $summary
+stage_figures $reports/6_final_summary.txt $reports/6_final_drc.rpt $reports/5_2_grt_summary.txt

@@ -8,6 +8,7 @@ source flow/scripts/top_views.tcl
 source flow/scripts/top_report.tcl
 source flow/scripts/top_clock_balance.tcl
 source flow/scripts/top_strip_clock.tcl
+source flow/scripts/stage_figures.tcl
 set reports $build/reports
 file mkdir $reports
 
@@ -20,7 +21,7 @@ foreach {layers adjustment} $route_adjustments {
 source flow/scripts/top_route_guards.tcl
 add_route_guards
 
-global_route -verbose -congestion_report_file $reports/5_2_grt_congestion.rpt
+tee -variable route_text {global_route -verbose -congestion_report_file $reports/5_2_grt_congestion.rpt}
 
 # ASAP7's technology LEF has no antenna rules, so the check is kept as a count only.
 check_antennas -report_file $reports/5_2_grt_antennas.txt
@@ -38,9 +39,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -verbose -congestion_report_file $reports/5_2_grt_congestion_repaired.rpt
+tee -append -variable route_text {global_route -end_incremental -verbose -congestion_report_file $reports/5_2_grt_congestion_repaired.rpt}
 
 estimate_parasitics -global_routing
 top_stage_report 5_2_grt
+
+# The final stage carries the overflow of the last route into its own figures.
+append_figures $reports/5_2_grt_summary.txt [list overflow [route_overflow $route_text]]
 
 source flow/scripts/checkpoint.tcl
