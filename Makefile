@@ -44,6 +44,7 @@ help:
 	@echo "make check                     floorplan and scan targets on the placed DEF"
 	@echo "make early                     sign-off constraints and taps on the placed DEF"
 	@echo "make vt-check                  SLVT share of both final netlists and of the die"
+	@echo "make eco                       the top's ECO on its released database (eco-handoff, eco-checks, eco-flat)"
 	@echo "make proofs                    equivalence proofs of the mutant survivors (not in CI, long)"
 	@echo "make invariant-command[-fail]  invariant proofs of the command path survivors, and their bad inputs"
 	@echo "make invariant-snapshot[-fail] invariant proofs of the snapshot survivors, and their bad inputs"
@@ -265,6 +266,9 @@ FORCE:
 
 # Top level stages
 include flow/top.mk
+
+# ECO of the released top
+include flow/eco.mk
 
 # Checks beside sign-off: equivalence, scan shift, four-state reset
 include tools/checks.mk

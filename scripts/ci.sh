@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: model, the flow at full size through detailed routing at both levels, the
-# sign-off command's function checks (coverage since RTL freeze) and early run, floorplan and
-# routing targets, equivalence, scan shift and four-state simulations, and the flow's own slack
-# and DRC gates.
+# Landing checks: model, the flow at full size through detailed routing at both levels and the
+# top's ECO, the sign-off command's function checks (coverage since RTL freeze) and early run,
+# floorplan and routing targets, equivalence, scan shift and four-state simulations, and the
+# flow's own gates.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -33,23 +33,30 @@ step cases python3 model/gen_cases.py --check
 # Flow at full size; the partition first, since the top reads its abstract and GDS
 step flow-lbt_subband make LEVEL=lbt_subband setup gds abstract picture
 step flow-lbt_top make top
+step flow-lbt_top_eco make eco
 
 # Floorplan, scan and routing targets
 step floorplan-lbt_subband make LEVEL=lbt_subband check
 step floorplan-lbt_top make top-check
 step routing-lbt_top make top-route-check
+step routing-lbt_top_eco make eco-route-check
 
-# Flow gates: slack, router DRC, overflow, unrouted nets, unless signoff/pending lists them
+# Flow gates: slack, and the wiring, routing, supply and placement figures of the last stage,
+# unless signoff/pending lists them
 step slack-lbt_subband python3 scripts/flow_slack.py lbt_subband
 step slack-lbt_top python3 scripts/flow_slack.py lbt_top
+step slack-lbt_top_eco python3 scripts/flow_slack.py lbt_top_eco
 
 # Equivalence of the last netlist with the RTL, scan shift through every chain, four-state reset
 step checks-lbt_subband make LEVEL=lbt_subband checks CHECK_STAGE=9_final
-step checks-lbt_top make LEVEL=lbt_top checks CHECK_STAGE=6_final PARTITION_STAGE=9_final
+step checks-lbt_top_eco make eco-checks
 
-# Sign-off: function checks and the early run on each placed layout
+# Sign-off: function checks of the partition and of the top after its ECO (the released top's
+# RTL and bench are frozen), and the early run on each placed layout
+for config in lbt_subband lbt_top_eco; do
+    step function-$config signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/$config.function
+done
 for level in lbt_subband lbt_top; do
-    step function-$level signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/$level.function
     step early-$level signoff run signoff/$level.toml --early build/$level/5_place.def -j 8 --out build/ci/$level.early
 done
 
