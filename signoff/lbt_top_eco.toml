@@ -354,4 +354,4 @@ fails = "bench:run/test=rewrite"
 [[fault]]
 name = "stream_ignores_announce"
 build = "python3 tests/faults/eco_plant.py stream_ignores_announce"
-fails = "bench:run/test=stream_reset"
+fails = "bench:run/test=core_reset"
