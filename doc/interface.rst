@@ -23,7 +23,8 @@ core_clk   740.7 ps   master                            sensing, registers, stre
 ring_clk   5.0 ns     asynchronous to core_clk          ring stages, packet decode
 ========== ========== ================================= ===========================
 
-In scan shift both clock ports are driven at 100 MHz under the same clock names,
+Both clocks run at the periods in the table, and the reset timings below rest
+on them. In scan shift both clock ports are driven at 100 MHz under the same clock names,
 with ``scan_en`` and ``test_mode`` at 1. In functional mode both are 0.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins of
@@ -42,28 +43,45 @@ ring_rst_n             16 ring_clk cycles (80 ns)     both
 Core reset
 ~~~~~~~~~~
 
-A core reset is announced before it is applied. The synchronized reset first
-reaches the ring domain of each ring node, which from then on marks every
-request for the core as refused. Only after 32 further core cycles is the core
-logic itself reset, so a request can never be accepted while the logic behind
-it is in reset. The 32 cycles (23.7 ns) cover the two-flop crossing into the
-ring domain and one ring cycle with margin.
+``core_rst_n`` is the reset of the core logic and of ``res_*`` and ``cot_*``,
+and the beam scheduler's side of both links must be reset with it. A core
+reset is announced before it is applied. The table counts rising ``core_clk``
+edges from the change of ``core_rst_n`` at the pins, edge 1 being the first
+after the change, and cycle k is the cycle that edge k ends.
+
+====================================================== ==========
+event                                                  edge
+====================================================== ==========
+fall: reset announced, ``res_tvalid`` 0 after it       6
+fall: ``cot_ready`` 0 after it                         7
+fall: core logic reset (applied)                       38
+rise: core leaves reset                                6
+rise: ``cot_ready`` can be 1 after it                  7
+====================================================== ==========
+
+From the announcement until the core leaves reset no beat moves on the result
+stream and no request on the COT link. A packet under way at the announcement
+is abandoned without ``res_tlast``, and the first packet after the reset starts
+with its first beat. The core logic itself runs on for 32 cycles after the
+announcement (23.7 ns), which cover the two-flop crossing of the announcement
+into the ring domain and one ring cycle with margin. From 16 ns after
+``core_rst_n`` falls at the pins every node refuses each request for its core,
+so a request can never be accepted while the logic behind it is in reset. A
+node accepts requests for its core again from the third ``ring_clk`` edge after
+edge 6 of the rise, which is within 20 ns of the rise. A slot strobe at the
+pins counts from cycle 6 of the rise.
 
 While the core reset is applied:
 
 - every core register takes its reset value (see the register tables), the
   snapshot buffers are emptied, a running scan stops and the result FIFO is
   cleared;
-- ``res_tvalid`` and ``cot_ready`` are 0;
 - the codebook SRAMs keep their contents, but a codebook write that was
   accepted and is still waiting for its bank is dropped;
 - the ring stages go on forwarding packets, and the ring node of that level
   marks each request for its core as refused.
 
-Until the reset is applied, the core logic runs as usual: a running scan goes
-on and its packets leave the result stream. From 16 ns after ``core_rst_n``
-falls at the pins until it rises, every node refuses each request for its
-core. A write that was accepted before that may be lost, but a request
+A write that was accepted before the node refuses may be lost, but a request
 accepted before a core reset is never carried out after ``core_rst_n`` rises.
 The host reloads thresholds and configuration after a core reset in any case,
 because they return to their reset values.
@@ -71,8 +89,10 @@ because they return to their reset values.
 Ring reset
 ~~~~~~~~~~
 
-While the ring reset is asserted the ring stages forward nothing
-(``ring_out_valid`` is 0) and packets in flight are lost. A request held for the
+While the ring reset is asserted the ring stages forward nothing and packets
+in flight are lost. ``ring_out_valid`` is 0 from the sixth ``ring_clk`` cycle
+after ``ring_rst_n`` falls at the pins (the second after it falls at a
+partition's port). A request held for the
 core is cleared only after the ring reset has been asserted for four ring
 cycles, by which time the core side has seen the reset and ignores the
 handshake. Sensing, scans, the result stream and the COT link carry on with the
@@ -83,9 +103,11 @@ table of resolved collisions says.
 
 The ring takes packets again from the 16th ``ring_clk`` cycle after
 ``ring_rst_n`` rises at the pins. The reset passes the top's synchronizer and
-two registers to the partitions, and each node then waits six more cycles
-before it accepts a request. A packet that starts earlier may be lost or
-refused, and one that starts in that 16th cycle or later is handled as usual.
+two registers to the partitions, and a node accepts requests from the third
+``ring_clk`` cycle after ``ring_rst_n`` rises at the partition's port. A packet
+that starts before the 16th cycle may be lost, wholly or leaving its data words
+at ``ring_out_*`` without a header, or refused. One that starts in the 16th
+cycle or later is handled as usual.
 
 Handshake between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +201,23 @@ and run in lockstep, so their ``eng_valid`` pulses coincide.
 
 The partition's beam energy is exactly ``eng_mant * 2**eng_exp``.
 
+The top drives the control ports in this order, and a partition used on its own
+must be driven the same way:
+
+- A vector counts when ``smp_valid`` and ``ctl_acc`` are 1 in the same cycle at
+  the ports. The accumulators start afresh in the cycle in which ``ctl_acc``
+  rises.
+- ``ctl_snap`` may come from the first cycle with ``ctl_acc`` at 0, and it
+  names a buffer that is not under scan. ``ctl_acc`` rises again no earlier
+  than 33 cycles after ``ctl_snap``.
+- ``ctl_scan`` of that buffer comes at least 24 cycles after its ``ctl_snap``,
+  and only after the last ``eng_valid`` of the previous scan.
+- ``eng_valid`` is 0 from the seventh cycle after ``ctl_hold`` is 1 at the port
+  until ``ctl_hold`` falls, and no beam is lost.
+
+A scan of a buffer that a core reset emptied, and any other sequence, is not
+allowed.
+
 Sensing
 -------
 
@@ -195,9 +234,10 @@ Observation window
 When ``CTRL.run`` is 1, a slot strobe opens a window, and the slot counter
 ``SLOT`` increments. Let the strobe be at the pins in cycle s. The window holds
 the vectors that are at the pins in cycles s+1 to s+W, where W is the larger of
-``WINDOW`` and 32. A strobe that arrives while a window is open, or within 32
-cycles after one closes, is ignored and does not count. The default W of 5,400 cycles is 4 µs, or 1,350 vectors at
-one vector every four cycles.
+``WINDOW`` and 32. A strobe in cycles s+1 to s+W+32 is ignored and does not
+count. The default W of 5,400 cycles is 4 µs, or 1,350 vectors at
+one vector every four cycles. Clearing ``CTRL.run`` stops new windows. A window
+that is open closes and is handled as usual.
 
 Covariance
 ~~~~~~~~~~
@@ -275,12 +315,15 @@ When a window closes the top does one of three things:
 Skipped-slot reports wait in a queue of four for the result stream. A window
 that closes while four reports are already waiting (the stream held back for
 several slots) is still dropped and counted in ``SKIPS``, but sends no report.
-A dropped buffer under pause waits until the queue has room. If pause is
-cleared while it still waits, it is not dropped and is scanned as a full
-buffer.
+A buffer dropped under pause waits until the queue has room, and while it
+waits it counts as full (``STATUS`` bit 2). If pause is cleared while it still
+waits, it is kept and scanned as a full buffer.
 
 A full buffer is scanned when the projection engine is idle and ``CTRL.pause``
-is 0, the older of two full buffers first. A buffer is free again when the
+is 0, the older of two full buffers first. The scan starts within two cycles of
+the engine becoming idle, which is when the energies of the previous scan's last
+beam reach the top. A window that finds the engine idle, with ``res_tready`` at
+1, has beat 0 of its first beam packet in cycle s+W+47. A buffer is free again when the
 energies of its last beam have reached the top.
 
 Setting ``CTRL.pause`` stops new scans at once. A scan that is running
@@ -310,10 +353,11 @@ made at any time.
 Result stream
 -------------
 
-``res_*`` is an AXI4-Stream master. A beat moves when ``res_tvalid`` and
-``res_tready`` are both 1. Once ``res_tvalid`` is 1 it stays 1 and the beat
-stays unchanged until it moves. ``res_tlast`` marks the last beat of every
-packet.
+``res_*`` is an AXI4-Stream master, reset by ``core_rst_n``. A beat moves when
+``res_tvalid`` and ``res_tready`` are both 1. Once ``res_tvalid`` is 1 it stays 1
+and the beat stays unchanged until it moves. ``res_tlast`` marks the last beat of
+every packet. A core reset is the one exception: ``res_tvalid`` falls at its
+announcement and the packet under way is abandoned (see Core reset).
 
 ========== ============== =================================================
 res_tuser  packet         beats
@@ -329,7 +373,8 @@ Beam result, beat 0:
 bits          field
 ============= =========================================================
 6:0           beam number
-23:8          slot number (``SLOT`` when the window opened)
+23:8          slot number (``SLOT`` after the strobe's increment, so the first
+              window after reset is slot 1)
 29:24         sub-band decisions, bit 24+s for sub-band s
 30            wideband decision
 55:32         exponents, sub-band s in bits 32+4s+3:32+4s
@@ -349,7 +394,10 @@ COT reply: see the COT link.
 Beam packets of one slot leave in beam order, 0 to 127. COT replies and skipped
 slot packets go only between packets, never inside a beam packet. When the
 stream is held back, the scans pause through ``ctl_hold`` and no result is
-dropped; only whole windows are dropped, as described above.
+dropped; only whole windows are dropped, as described above. With ``res_tready``
+at 1, a COT reply leaves within 16 cycles of its request, and a skipped-slot
+report within 16 cycles of the event that skips its slot (the window's close, or
+the pause that drops its buffer).
 
 COT link and backoff
 --------------------
@@ -360,7 +408,8 @@ counter decrements if the beam is not busy and the counter is above 0. A busy
 beam's counter holds.
 
 A COT request moves on ``cot_*`` when ``cot_valid`` and ``cot_ready`` are both
-1. ``cot_ready`` is 1 when no request is waiting and the core is not in reset.
+1. ``cot_ready`` is 1 when no request is waiting and no core reset is announced
+or applied. The link is reset by ``core_rst_n`` (see Core reset).
 
 ============= =========================================================
 bits          field
@@ -386,8 +435,9 @@ packets ahead of its reply in the stream, and none after it.
 - Any other operation is refused with reason 3.
 
 The COT reply beat holds the request word in bits 31:0, the grant in bit 32, the
-reason in bits 34:33 (0 when granted), the counters of beams A and B as seen in
-bits 47:40 and 55:48, and their busy flags in bits 56 and 57. The other bits are
+reason in bits 34:33 (0 when granted), the counters of beams A and B as seen
+before the request's own reload in bits 47:40 and 55:48, and their busy flags in
+bits 56 and 57. The other bits are
 0.
 
 After a core reset every counter holds the reset value of ``BACKOFF`` (3), every
@@ -437,11 +487,14 @@ Outcomes at the target:
 - accepted: the node has taken the request. A write is carried out by the core
   some cycles later and cannot then fail.
 
+Error takes precedence over refused.
+
 A register read takes two passes. The first finds no result and is refused,
 and the node fetches the register from the core if its request buffer is free.
 A later read of the same address finds the result, is accepted, carries the
 value in its data word and uses the result up. The value is the register's at
-the time of the fetch.
+the time of the fetch. A node holds one read result. The next completed fetch
+replaces it, a write leaves it, and a ring or core reset clears it.
 
 Requests from one node reach the core in the order in which they were accepted.
 Requests to different nodes are independent.
@@ -462,7 +515,9 @@ address       name      access reset           fields
                                                2: buffer full or converting, 3: window open
 0x0002        WINDOW    RW     5400            12:0 window length in core cycles
 0x0003        SLOT      RO     0               15:0 slot number
-0x0004        SKIPS     RO     0               15:0 overrun count, 31:16 paused count
+0x0004        SKIPS     RO     0               15:0 slots skipped with reason 1,
+                                               31:16 slots skipped with reason 2,
+                                               reported or not
 0x0005        BACKOFF   RW     3               7:0 counter load value
 0x0100 + b    THR_SB    RW     0xFFFFFFFF      sub-band threshold of beam b
 0x0200 + b    THR_WB    RW     0xFFFFFFFF      wideband threshold of beam b
@@ -471,6 +526,7 @@ address       name      access reset           fields
 ============= ========= ====== =============== =======================================
 
 Unused bits read 0 and are ignored on writes. Both counts saturate at 65,535.
+An empty pair slot reads 0 in ``COT_PAIR``.
 A register write takes effect in the core cycle in which it is carried out. A
 threshold written while a scan is running applies to the beams compared after
 that cycle, so a slot's decisions may use old and new values; the order of a
@@ -508,4 +564,6 @@ request while a core reset is announced          refused
 back-pressure when a window closes               both buffers taken: the new window is dropped, skip 1
 pause set with a full buffer                     buffer dropped, skip 2; running scan completes
 pause cleared while a dropped buffer waits       buffer kept and scanned, older of two first
+WINDOW write in the cycle of a strobe            order free
+BACKOFF write in the cycle of a reload           order free
 ================================================ =====================================================
