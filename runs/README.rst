@@ -715,3 +715,59 @@ input too, and failed as they should:
   east outputs carry 290 ps instead of 300: ``fail: func SS: 51 endpoints
   differ, the most 10.000 ps at eng_mant[28]``.
 
+
+Flow gates that could not fail
+------------------------------
+
+The flow's gate named seven layout figures but checked each only where a
+stage summary held it, and only the top's final stage wrote one (the router's
+DRC count). The wiring check ran only in the partition's final stage. Flat
+timing wrote its summaries and exited 0 whatever the slack, and nothing read
+them. The global-route and final stages of both levels now write wiring
+faults, unrouted nets, router DRC, global-route overflow, supply pins off
+their net, supply nets not in one piece, macro legality and the placement
+check's count into the last stage's summary, from one sourced script
+(``flow/scripts/stage_figures.tcl``). The gate fails on any figure that is
+missing or not 0. Unconstrained endpoints and constraints that match nothing
+are left to the sign-off's early run in CI, which judges both in each mode on
+the placed layout. ``make top-flat`` now fails on any negative slack or failing
+end in either mode and corner unless ``signoff/pending`` lists it with its
+figure. The final DEFs of both levels came out byte for byte as before::
+
+    stage figures: wiring_faults 0, unrouted_nets 0, router_drc 0, overflow 0, unconnected_supply 0, split_supply_nets 0, macro_violations 0, placement_violations 0
+    lbt_top at 6_final: 8 slack figures, 8 of 8 zero figures, 0 failing, 0 listed as pending, 0 stale pending rows
+    func FF hold all: wns +0.3 ps (u_cot.request[16]$_DFFE_PP_/D), tns 0.0 ps, 0 failing ends
+
+=============================== ====================== ======================
+check                           before                 after
+=============================== ====================== ======================
+layout figures, partition       none written           8, all 0
+layout figures, top             router DRC only        8, all 0
+a figure missing                passes                 fails
+``make top-flat`` at -0.3 ps    exit 0                 exit 2
+=============================== ====================== ======================
+
+Each figure was seen to fail once on a database changed in a scratch session:
+a destroyed wire (``wiring_faults 1``, ``unrouted_nets 1``), a supply pin taken
+off VDD (``unconnected_supply 1``), a lone VDD shape (``split_supply_nets 1``),
+an SRAM moved over another, a macro left unfixed, turned or moved past the core
+edge (``macro_violations`` 1 to 6, ``placement_violations 1``), a cell moved
+onto its neighbour (``router_drc 11``) and a routing obstruction at global
+route (``overflow 310``). The flat gate failed on a summary with one figure
+changed to -0.3 ps, on a summary without the FF corner, on an unreadable line,
+on a missing file and on a pending row with the wrong figure or with nothing
+failing under it. The early run judges the placed layout only, and the
+constraint files name only ports, clocks and library cells, which no later
+stage changes.
+
+Flat timing of both levels, on the layouts of release 1.1 (func and shift, tns
+0 and no failing end anywhere):
+
+====== ====== ================= ================= ================= =================
+mode   corner setup, all (ps)   setup, registers  hold, all         hold, registers
+====== ====== ================= ================= ================= =================
+func   SS     +17.1             +26.8             +15.7             +15.7
+func   FF     +201.3            +314.5            +0.3              +6.4
+shift  SS     +505.3            +505.3            +15.7             +15.7
+shift  FF     +619.2            +619.2            +0.3              +6.4
+====== ====== ================= ================= ================= =================
