@@ -60,11 +60,14 @@ rise: ``cot_ready`` can be 1 after it                  7
 ====================================================== ==========
 
 From the announcement until the core leaves reset no beat moves on the result
-stream and no request on the COT link. A packet under way at the announcement
+stream and no request on the COT link. The last beat can move on edge 6 of the
+fall and the last request on edge 7. A packet under way at the announcement
 is abandoned without ``res_tlast``, and the first packet after the reset starts
 with its first beat. The core logic itself runs on for 32 cycles after the
-announcement (23.7 ns), which cover the two-flop crossing of the announcement
-into the ring domain and one ring cycle with margin. From 16 ns after
+announcement (23.7 ns), so a codebook write that waits for its bank still
+lands if the bank becomes free in that time. The 32 cycles cover the two-flop
+crossing of the announcement into the ring domain and one ring cycle with
+margin. From 16 ns after
 ``core_rst_n`` falls at the pins every node refuses each request for its core,
 so a request can never be accepted while the logic behind it is in reset. A
 node accepts requests for its core again from the third ``ring_clk`` edge after
