@@ -34,7 +34,10 @@ SPEF, one for each corner      both                      ``<level>_<corner>.spef
 ============================== ========================= ===================================== ===========
 
 ``make LEVEL=lbt_subband handoff`` and ``make top-handoff`` write all views of
-their level under ``build/<level>/handoff``. ``make LEVEL=lbt_subband
+their level under ``build/<level>/handoff``. The top is handed over as it
+stands after its ECO: ``make eco-handoff`` writes its GDS, DEF, netlist and
+SPEF under ``build/lbt_top_eco/handoff``, and its constraints are the top's,
+which the ECO leaves unchanged. ``make LEVEL=lbt_subband
 handoff-update`` and ``make top-handoff-update`` then copy the text views into
 ``handoff/`` for a commit. The GDS holds the kit's cells, and at the top the
 partition's GDS, with the SRAM macros as black boxes because the kit has no
@@ -302,8 +305,12 @@ either reset is asserted.
 =========== =================================== ====================================
 reset       minimum assertion at the pins       after release
 =========== =================================== ====================================
-core_rst_n  136 core_clk cycles (100 ns)        announced to the ring 32 core cycles
-                                                before it is applied
+core_rst_n  136 core_clk cycles (100 ns)        announced 6 core_clk edges after the
+                                                fall and applied 32 cycles later;
+                                                ``res_tvalid`` is 0 from the
+                                                announcement and ``cot_ready`` one
+                                                edge later, until edge 6 after the
+                                                release
 ring_rst_n  16 ring_clk cycles (80 ns)          packets are taken from the 16th
                                                 ring_clk cycle after the release
 =========== =================================== ====================================
@@ -327,8 +334,8 @@ These checks had nothing to judge in the release run's sign-offs (S8 and S9):
 check       levels           reason
 =========== ================ ===========================================================
 antenna     both             the kit has no antenna rules
-frozen      both             the configuration freezes nothing; there is no ECO
-                             configuration
+frozen      lbt_subband      the configuration freezes nothing; the top's ECO
+                             configuration judges its frozen layout
 levels      lbt_subband      no macro of the partition is a hardened block
 goals       lbt_subband      no goal has a bound
 =========== ================ ===========================================================

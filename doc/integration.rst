@@ -68,7 +68,10 @@ held for its minimum length (136 core cycles for ``core_rst_n``, 16 ring cycles
 for ``ring_rst_n``). Both resets are asynchronous at the pins and are
 synchronized inside the block. A core reset is announced to the ring domain 32
 core cycles before it is applied, so the ring refuses requests from the
-announcement on.
+announcement on. ``core_rst_n`` is also the reset of the result stream and the
+COT link, and the beam scheduler's side of both must be reset with it: from the
+announcement no beat moves and no request is taken, and a packet under way is
+abandoned without ``res_tlast``.
 
 In scan shift mode the tester drives both clock ports at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. There are 64 chains. Bits 8k to 8k+7 of
