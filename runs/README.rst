@@ -111,6 +111,16 @@ taps or fill. The records below the table give the cause and the fix.
      - 0
      - 8,934
      - `Port buffers after the chain removal`_
+   * - E1
+     - lbt_top (ECO)
+     - ECO on the routed top of release 1.1, GDS (signed off in M5)
+     - +26.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 8,934 and three cells
+     - `Result stream under a core reset`_
 
 Partition first placement
 -------------------------
@@ -771,3 +781,53 @@ func   FF     +201.3            +314.5            +0.3              +6.4
 shift  SS     +505.3            +505.3            +15.7             +15.7
 shift  FF     +619.2            +619.2            +0.3              +6.4
 ====== ====== ================= ================= ================= =================
+
+Result stream under a core reset
+--------------------------------
+
+A core reset that fell at the pins while beam packets left the stream kept
+``res_tvalid`` at 1 and moved beats for up to 38 core cycles, until the reset
+was applied, and then dropped ``res_tvalid`` wherever the packet stood. A
+scheduler held in the same reset saw beats while in reset, and one that kept
+its state saw beat 0 of a beam packet followed by the next packet. The stream's
+output register took its valid and its loads from the applied reset alone,
+while the COT link already closed at the announcement. The release's RTL and
+bench are locked, so the mend is an ECO (``make eco``): a patch in ``eco/``
+gates the stream's ready and valid with the announcement, and a second patch
+gives the bench's core_reset run the trials of the verification plan (Core
+reset timing).
+
+On the layout, the scripted stage takes the released top's final database and
+puts in an AND gate behind the ``res_tready`` port buffer, one ahead of the
+``res_tvalid`` output buffer, and a buffer on the inverted output of the
+announcement register (run E1, 34 s)::
+
+    eco: 2 loads of res_tready moved behind eco_ready_gate
+    eco: 2281 fill cells taken out
+    eco: eco_ready_gate (AND2x2_ASAP7_75t_SL) at 449.118 112.320
+    eco: eco_valid_gate (AND2x2_ASAP7_75t_SL) at 449.442 107.460
+    eco: 0 router DRC violations
+
+Every start cell is locked while the legalizer places the three cells, and
+fill is taken out only within 3 µm of them and put back after. The six nets
+that they touch are routed anew. The sign-off's frozen check on the ECO found
+ports, pins, pin order, outline, placement and clock tree unchanged, with
+``cells_added=3 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=7``. The flow's figures before and after:
+
+=============================== =================== ===================
+figure (flow, SDC uncertainty)  release 1.1 (T6)    after the ECO (E1)
+=============================== =================== ===================
+setup WNS, SS                   +26.8 ps            +26.8 ps
+hold WNS, FF                    +8.7 ps             +8.7 ps
+``res_tready`` to a register    +62.6 ps setup      +46.0 ps setup
+                                +15.5 ps hold       +22.2 ps hold
+into ``res_tvalid``             +133.7 ps setup     +118.9 ps setup
+router DRC, wiring, overflow    0                   0
+=============================== =================== ===================
+
+The port paths were read with each layout's extracted parasitics at both
+corners. The equivalence checker proved the ECO's
+netlist equal to the patched RTL, the scan shift passed through all 64 chains,
+and flat timing kept +0.3 ps of hold at FF with the ports (``cot_data[16]``).
+The stage's result is the same byte for byte on a clean clone.

@@ -203,17 +203,19 @@ under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`.
 |---|---|
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make LEVEL=lbt_subband setup gds abstract` | partition from RTL to GDS and its abstract |
-| `make top` | top level from RTL to GDS, with the partition's abstract |
+| `make top` | top level from RTL to GDS, with the partition's abstract (the layout of release 1.1) |
+| `make eco` | the top's ECO: the patches of `eco/` applied to a copy of the RTL and bench, its synthesis, and the scripted stage on the top's final database, to GDS |
+| `make eco-handoff`, `make eco-checks`, `make eco-flat` | the top's views, own checks and flat timing after the ECO |
 | `make LEVEL=lbt_subband handoff` and `make top-handoff` | GDS, DEF, LEF, Liberty, netlist, SPEF and SDC, with the SDC timed against the sign-off SDC |
 | `make LEVEL=lbt_subband handoff-update` and `make top-handoff-update` | copy the text views to `handoff/` |
 | `make LEVEL=<level> checks` | equivalence, scan shift and four-state simulations |
-| `make top-flat` | flat timing of both final netlists with each partition's parasitics |
+| `make top-flat` | flat timing of both final netlists with each partition's parasitics; fails on any negative slack or failing end that `signoff/pending` does not list |
 | `make vt-check` | SLVT share of each level's final netlist and of the whole die |
 | `make memmap-check`, `make lanes-latency` | the memory map on the macro models, and the bench at 32, 16 and 8 lanes |
 | `make top-readme-picture`, `top-floorplan-picture`, `top-congestion-picture`; `make LEVEL=lbt_subband doc-picture macro-picture congestion-picture` | the pictures under `doc/images/` |
 | `make proofs`, `make proofs-fail` | equivalence proofs of the mutant survivors in their harnesses, and the same flow on two mutants that do change an output (not in CI, hours) |
 | `make invariant-command`, `make invariant-snapshot`, each with `-fail` | proofs by invariant of the four survivors, and their bad inputs with traces (not in CI, about 7 and 12 minutes); `make invariant-snapshot-scan-pick` searches for both snapshot buffers full |
-| `make signoff` | both levels from a clean checkout, the sign-off command on each with the release bars, and the project's own checks |
+| `make signoff` | both levels and the top's ECO from a clean checkout, the sign-off command with the release bars on the partition and on the top after the ECO, and the project's own checks |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
 
