@@ -831,3 +831,15 @@ corners. The equivalence checker proved the ECO's
 netlist equal to the patched RTL, the scan shift passed through all 64 chains,
 and flat timing kept +0.3 ps of hold at FF with the ports (``cot_data[16]``).
 The stage's result is the same byte for byte on a clean clone.
+
+The bench patch was seen to fail on the released RTL. A bench-only sign-off
+run of the released top with the patched bench ended::
+
+    fail run/test=core_reset: BENCH FAIL: 12 errors, after: ERROR 8586935: res_tvalid is 1 after edge 6 from the fall of core_rst_n, but must be 0 from edge 6 until the core leaves reset
+
+and the resets run failed with the same message (2 errors), while the other
+ten runs passed. With the RTL patch all twelve runs passed at both levels, and
+a coverage-only run of the patched top reached 720 of 720 lines and 287 of 287
+branches. The twelve runs took 53.3 s at the top and 68.6 s in the partition
+on a machine shared with other sign-off runs, where the unchanged bench took
+58.3 s, so the added trials cost about 0.7 s of the bench's time.
