@@ -32,6 +32,21 @@ clone (run M3, 13,681 s), which gave SIGNOFF PASS with the release bars on the
 partition (S8, 30 checks) and on the top (S9, 32 checks), with every own check
 passed.
 
+Since release 1.1
+-----------------
+
+The top has one ECO on the released layout (``make eco``): from the
+announcement of a core reset the result stream shows and moves no beat, the
+COT link takes no request, and a packet under way is abandoned, as the
+interface now states. The RTL and bench changes are patches in ``eco/``, the
+layout change is three cells and six rerouted nets, and the ECO has its own
+sign-off configuration with the released layout as its frozen start. The
+flow's gates and the flat timing check now fail on a missing or failing
+figure. The ECO is not yet signed off: its release run (M5) was still in the
+partition's sign-off when this was written, with every own check passed, and
+the top after the ECO is not a release until the ECO's sign-off passes with
+the release bars.
+
 What is handed over
 -------------------
 

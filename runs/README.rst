@@ -843,3 +843,29 @@ a coverage-only run of the patched top reached 720 of 720 lines and 287 of 287
 branches. The twelve runs took 53.3 s at the top and 68.6 s in the partition
 on a machine shared with other sign-off runs, where the unchanged bench took
 58.3 s, so the added trials cost about 0.7 s of the bench's time.
+
+Fifth release run
+-----------------
+
+Run M5 is one ``make signoff`` of commit ``1b68570`` on a clean clone with an
+empty build folder, with the ECO. The flows of both levels and the ECO took
+about 20 minutes and gave the same final DEFs as the development build, byte
+for byte (``9_final.def`` and ``6_final.def`` also as in release 1.1). The own
+checks all passed:
+
+- equivalence of the partition's final netlist with its RTL, and of the
+  ECO's final netlist with the patched RTL (``Verdict: EQUIVALENT``), scan
+  shift (8 and 64 chains) and four-state reset (no unknown control output);
+- floorplan, scan and routing targets (18 and 73 items), the gates at
+  ``9_final`` and ``7_eco`` (``8 of 8 zero figures, 0 failing``), flat timing
+  of the ECO's top (``0 unread, 0 failing``), the SLVT share (10.3% of the
+  die), the memory map (1,344 words, no mismatch) and the bench at 32, 16 and
+  8 lanes (decision latency 1,068 cycles).
+
+The partition's sign-off (S13) passed every check up to its planted faults,
+among them bench, gatesim, mutants, coverage, power and IR, and was still
+running its faults at the time of this record. The ECO's sign-off (S14) had
+not started. ``runs/signoff.csv`` had no row for the ECO's configuration, and
+the sign-off command records only outside a release run, so the ECO's figures
+were recorded by runs with ``--only`` on the development build, whose layout is
+the same byte for byte.

@@ -13,6 +13,17 @@ beam scheduler.
 
 ## Releases
 
+Release 1.1 is the signed-off release. Since then the top has one ECO, on the
+released layout: from the announcement of a core reset the result stream shows
+and moves no beat, and the interface says so (Core reset, Result stream). The
+ECO is `make eco`. Its RTL and bench changes are patches in `eco/` that make
+applies to a copy, and its stage runs on the top's final database of release
+1.1. `make top` rebuilds that database byte for byte: the RTL and bench are as
+released, and the flow's stages since then only write more figures. It has its own sign-off configuration
+(`signoff/lbt_top_eco.toml`), with the released layout as its frozen start.
+The ECO is **not yet signed off**: its release run M5 is described under
+Closed and open.
+
 Release 1.1 is commit `35983a3`, and it is **signed off at both levels** with
 the release bars. It differs from 1.0 only in the bench, which gained the
 cbcount run (`CB_COUNT` of three partitions across the carry into bit 12).
@@ -96,21 +107,68 @@ by the sign-off's rebuilt check at each level.
 ## Closed and open
 
 Closed by the sign-off command with the release bars: every check of the
-partition and of the top, in M3 (S8, S9) and again for release 1.1 (S10, S12). Not applicable, with the sign-off's
-reasons: antenna (the kit has no antenna rules, so there is nothing to check
-or repair; the flow keeps its antenna report as a count only), frozen (there
-is no ECO configuration), and in the partition levels and goals (it holds no
-hardened block and its limits set no goal). Closed by the project's own checks
-in the same run: equivalence of each final netlist with the RTL, scan shift
-through all 64 chains, four-state reset, the floorplan, scan and routing
-targets, flat timing across the hierarchy, the SLVT share, the memory map on
-the macro models, and the bench at 16 and 8 lanes. `signoff/pending` is empty.
+partition and of the top of release 1.1, in M3 (S8, S9) and again in M4 (S10,
+S12). Not applicable, with the sign-off's reasons: antenna (the kit has no
+antenna rules, so there is nothing to check or repair; the flow keeps its
+antenna report as a count only), frozen (the released top has no ECO
+configuration), and in the partition levels and goals (it holds no hardened
+block and its limits set no goal). Closed by the project's own checks in the
+same runs: equivalence of each final netlist with the RTL, scan shift through
+all 64 chains, four-state reset, the floorplan, scan and routing targets, flat
+timing across the hierarchy, the SLVT share, the memory map on the macro
+models, and the bench at 16 and 8 lanes. `signoff/pending` is empty.
+
+The ECO's release run M5 is one `make signoff` of commit `1b68570` on a clean
+clone with an empty build folder, started at 02:16 and still running when this
+was written (`runs/README.rst`, Fifth release run). So far:
+
+- both levels and the ECO rebuilt, the final DEFs byte for byte as in the
+  development build (`9_final.def`, `6_final.def` as in release 1.1, and
+  `7_eco.def`);
+- every own check passed: equivalence of the partition's and of the ECO's
+  final netlist (with the patched RTL), scan shift through all 64 chains,
+  four-state reset, the floorplan, scan and routing targets of both levels and
+  of the ECO, the flow's gates at `9_final` and `7_eco` (every figure present
+  and 0), flat timing of the ECO's top with the partitions (+0.3 ps of hold at
+  FF with the ports, +6.4 ps between registers), the SLVT share (10.3% of the
+  die), the memory map and the bench at 16 and 8 lanes;
+- the partition's sign-off (S13) had passed every check but faults, which
+  was still running;
+- the ECO's sign-off (S14) had not started. Sign-off runs of the ECO on the
+  development build with `--only` passed frozen (no start cell moved, removed
+  or resized, three added), equivalence, structure, crossings, electrical,
+  slack (+32.9 ps setup, +4.6 ps hold at FF), size, placement, routing and
+  bench (16 of 16 items). A coverage run of the patched top reached 720 of 720
+  lines and 287 of 287 branches.
+
+The ECO is not signed off until S14 passes
+in a release run.
 
 The static drops of the two levels add, so each rail's drop is the sum of the
 top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
 
 Open, and what was noticed:
 
+- The ECO is not signed off (see above). The figures of the top in the table
+  below are release 1.1's, from M3 and S12.
+- The proofs by invariant ran on the RTL of release 1.1. The ECO's patch
+  touches only the result stream and its port in the top, which those proofs
+  do not read, and they were not run again on the patched copy.
+- Inside the stream, the ECO's gated ready only changes state that the reset
+  then clears: with `res_tvalid` held at 0 a load or a dropped beat during the
+  announcement cannot be seen at the ports. A mutant drawn there would survive
+  every legal run, as reasoning, not a run, shows.
+- The bounds that the interface gives with `res_tready` at 1 (a COT reply
+  within 16 cycles of its request, a skipped-slot report within 16 cycles of
+  the event that skips its slot, a scan within two cycles of the engine
+  becoming idle, the first beam in cycle s+W+47) are argued from the RTL. The
+  bench checks none of them as a bound.
+- The core_reset run's trials with waiting writes rest on offsets measured
+  once with a monitor outside the bench (the scan leaves bank 0 on edge 15 of
+  the fall, and a held scan stands 16 words before its end). A change of the
+  design's latencies makes the trial that needs the writes to land fail rather
+  than pass quietly, but the trial that needs them dropped would stop catching
+  an early reset of the top if the held scan stood much earlier.
 - The sign-off's mutant check still lists four survivors (29 of 30 and 19
   of 20 in the partition, 30 of 30 and 18 of 20 at the top): the core side's
   read and command data taken outside their enables, and in the partition the
@@ -140,7 +198,9 @@ Open, and what was noticed:
   only there, in three of the six partitions, and its wrap not at all. The
   eleven runs took 35.5 s in a bench-only run, 36.2 s in S11 and 26.2 s in
   S12, but 45.5 s in S10, beside the own checks and two model checks, which
-  is over the sign-off's guidance of 40 s.
+  is over the sign-off's guidance of 40 s. The twelve runs of the ECO's bench
+  took 57 s in a record run beside M5, where the unchanged bench took 58.3 s
+  in a bench-only run on the same loaded machine.
 - A host with two requests in flight to one ring node can find one of them
   refused on every pass. The interface now gives the rule of one request in
   flight per node for bulk loads.
@@ -148,8 +208,8 @@ Open, and what was noticed:
   buffer when both snapshot buffers are full (`scan_pick`), is reached by the
   scanpick run added since (commit `0d0c76c`): a coverage-only sign-off run
   of the top gave 287 of 287 branches (C1), and a gate-level-only run passed
-  all 24 items on M4's netlists (G1). The run has not yet been through the
-  partition's gate-level and mutant checks or a release run. Its placement
+  all 24 items on M4's netlists (G1). In M5 the partition's sign-off passed
+  its bench, gate-level and mutant checks with it. Its placement
   latencies were measured once with a monitor outside the bench, so a change
   of the design's latencies would make it fail rather than pass.
 - The core reset run's check of refused requests uses a bound of 16 ns from
