@@ -869,3 +869,9 @@ not started. ``runs/signoff.csv`` had no row for the ECO's configuration, and
 the sign-off command records only outside a release run, so the ECO's figures
 were recorded by runs with ``--only`` on the development build, whose layout is
 the same byte for byte.
+Bench, size, placement, routing, slack and goals were recorded so (16
+figures). The power run counted only the top's own 10.0 mW, because the
+partition's report that it read came from a power-only run and not from a
+whole sign-off, and its row was dropped. Power, timed endpoints and exceptions
+are therefore not recorded yet, and the ECO's record check would fail on them
+in a release run.

@@ -40,3 +40,19 @@ lbt_top,setup_slack_ns,0.033148
 lbt_top,synth_cells,33156
 lbt_top,timed_endpoints,62366
 lbt_top,wire_length_um,617625
+lbt_top_eco,bench_cycles,100809
+lbt_top_eco,bench_decision_latency_cycles,1068
+lbt_top_eco,bench_workload_beats_per_slot,460
+lbt_top_eco,bench_workload_cycles_per_slot,6750
+lbt_top_eco,bench_workload_end_ns,73829
+lbt_top_eco,bench_workload_slots,4
+lbt_top_eco,bench_workload_start_ns,54040
+lbt_top_eco,cell_area_um2,8935.16
+lbt_top_eco,core_area_um2,131584
+lbt_top_eco,die_area_um2,133252
+lbt_top_eco,die_aspect,2
+lbt_top_eco,hold_slack_ns,0.004633
+lbt_top_eco,period_ns,0.7407
+lbt_top_eco,setup_slack_ns,0.032944
+lbt_top_eco,synth_cells,33191
+lbt_top_eco,wire_length_um,619233
