@@ -42,8 +42,9 @@ interface now states. The RTL and bench changes are patches in ``eco/``, the
 layout change is three cells and six rerouted nets, and the ECO has its own
 sign-off configuration with the released layout as its frozen start. The
 flow's gates and the flat timing check now fail on a missing or failing
-figure. The ECO is not yet signed off: its release run (M5) was still in the
-partition's sign-off when this was written, with every own check passed, and
+figure. The ECO is not yet signed off: its release run (M5) gave SIGNOFF PASS
+for the partition (S13, 30 checks) with every own check passed, but ended
+before the ECO's own sign-off could give a verdict, and
 the top after the ECO is not a release until the ECO's sign-off passes with
 the release bars.
 

@@ -862,10 +862,15 @@ checks all passed:
   die), the memory map (1,344 words, no mismatch) and the bench at 32, 16 and
   8 lanes (decision latency 1,068 cycles).
 
-The partition's sign-off (S13) passed every check up to its planted faults,
-among them bench, gatesim, mutants, coverage, power and IR, and was still
-running its faults at the time of this record. The ECO's sign-off (S14) had
-not started. ``runs/signoff.csv`` had no row for the ECO's configuration, and
+The partition's sign-off (S13) ended::
+
+    PASS  faults       6 of 6 items passed, 4286 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lbt_subband: 30 passed; not applicable: frozen, antenna, levels, goals
+
+with the scanpick run in its bench (the twelve runs took 64 s beside the other
+jobs), gatesim and mutants, whose survivors are S10's two. The ECO's sign-off
+(S14) had just started when the session ended, and gave no verdict. ``runs/signoff.csv`` had no row for the ECO's configuration, and
 the sign-off command records only outside a release run, so the ECO's figures
 were recorded by runs with ``--only`` on the development build, whose layout is
 the same byte for byte.

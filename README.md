@@ -132,9 +132,12 @@ was written (`runs/README.rst`, Fifth release run). So far:
   and 0), flat timing of the ECO's top with the partitions (+0.3 ps of hold at
   FF with the ports, +6.4 ps between registers), the SLVT share (10.3% of the
   die), the memory map and the bench at 16 and 8 lanes;
-- the partition's sign-off (S13) had passed every check but faults, which
-  was still running;
-- the ECO's sign-off (S14) had not started. Sign-off runs of the ECO on the
+- the partition's whole sign-off with the release bars (S13): **SIGNOFF PASS
+  lbt_subband: 30 passed** (not applicable: frozen, antenna, levels, goals),
+  with the scanpick run in its bench, gatesim and mutants (the same two
+  survivors as S10) and the twelve runs taking 64 s beside the other jobs;
+- the ECO's sign-off (S14) had just started when the session ended, so it
+  gave no verdict. Sign-off runs of the ECO on the
   development build with `--only` passed frozen (no start cell moved, removed
   or resized, three added), equivalence, structure, crossings, electrical,
   slack (+32.9 ps setup, +4.6 ps hold at FF), size, placement, routing and
