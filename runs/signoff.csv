@@ -51,8 +51,13 @@ lbt_top_eco,cell_area_um2,8935.16
 lbt_top_eco,core_area_um2,131584
 lbt_top_eco,die_area_um2,133252
 lbt_top_eco,die_aspect,2
+lbt_top_eco,excepted_endpoints,356
+lbt_top_eco,exceptions,12
 lbt_top_eco,hold_slack_ns,0.004633
+lbt_top_eco,max_delays_ns,5.7407
 lbt_top_eco,period_ns,0.7407
+lbt_top_eco,power_mw,209.437
 lbt_top_eco,setup_slack_ns,0.032944
 lbt_top_eco,synth_cells,33191
+lbt_top_eco,timed_endpoints,62366
 lbt_top_eco,wire_length_um,619233
