@@ -233,13 +233,14 @@ Open, and what was noticed:
 - The top's flow repairs hold against more uncertainty than the SDC's (8 ps
   more at every register, 18 ps at the west strip), because sign-off's own
   extraction reads some paths a few ps worse; the run records give the cause.
-- `runs/signoff.csv` has 16 of the ECO configuration's figures, recorded by
-  runs with `--only` on the development build (bench, size, placement,
-  routing, slack and goals; +32.9 ps setup, +4.6 ps hold). Its power, timed
-  endpoints and exceptions are not recorded yet. A power run without the
-  partition's whole sign-off report counted only the top's own 10.0 mW, so
-  that row was not kept. The ECO's record check can pass only once a
-  non-release run after the partition's sign-off has recorded them.
+- `runs/signoff.csv` has every figure of the ECO configuration. Bench, size,
+  placement, routing, slack and goals were recorded by runs with `--only` on
+  the development build (+32.9 ps setup, +4.6 ps hold). Power (209.44 mW,
+  each partition with the 33.24 mW of S13's whole report), timed endpoints
+  and exceptions were recorded by a non-release run with `--only
+  power,constrained,exceptions --record` on M5's build after S13, because a
+  power run without the partition's whole report counts only the top's own
+  10.0 mW.
 - `runs/signoff.csv` holds the top's slack and power as recorded by a sign-off
   run with `--only slack,power --record` on the build of S12 (+33.1 ps,
   +4.6 ps, 209.44 mW). Its other figures come from earlier recorded runs and
