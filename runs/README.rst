@@ -844,6 +844,46 @@ branches. The twelve runs took 53.3 s at the top and 68.6 s in the partition
 on a machine shared with other sign-off runs, where the unchanged bench took
 58.3 s, so the added trials cost about 0.7 s of the bench's time.
 
+Landing checks past three hours
+-------------------------------
+
+The CI run of the landing at ``2cd0a1d`` was stopped at its limit of 10,800 s
+with every step passed so far::
+
+    PASS flow-lbt_top_eco               269 s
+    PASS checks-lbt_top_eco              75 s
+    PASS function-lbt_subband          4621 s
+    PASS function-lbt_top_eco          5055 s
+    make: *** [Makefile:279: ci] Terminated
+
+The two sign-off function checks (lock, design, bench, coverage, mutants) ran
+one after the other, and each spends most of its time in single-threaded
+simulator builds of the whole top, 40 minutes for the bench alone. The ECO's
+check took the place of the released top's and its bench is longer, so the
+sum passed the limit, where the landing of ``19b2169`` had passed in 5,865 s.
+
+Those checks read only the RTL, the bench and the ECO's patched copy, so
+``scripts/ci.sh`` now makes the patched copy first and starts both checks in
+the background with ``-j 5`` each, beside the flow and the own checks. The two
+early runs go side by side after the flow. A background check passes only on
+its own exit status, and a check that leaves no verdict fails. That was seen
+on a stand-in ``signoff`` that failed one configuration (``FAIL
+function-lbt_top_eco``, ``18 passed, 1 failed``, exit status 1).
+
+``.ci/run`` on a clean clone of ``cb9b1ae`` with an empty ``HOME`` and an
+empty build folder then ended ``19 passed, 0 failed`` after 98 minutes, with
+M6, a record run and a faults run beside it on the same machine:
+
+============================ =============== ===============
+step                         at ``2cd0a1d``  at ``cb9b1ae``
+============================ =============== ===============
+flows of both levels and ECO 895 s           1,856 s
+function, partition          4,621 s         5,571 s (beside)
+function, ECO                5,055 s         5,911 s (beside)
+early runs                   not reached     226 s and 300 s
+whole run                    over 10,800 s   about 5,920 s
+============================ =============== ===============
+
 Fifth release run
 -----------------
 

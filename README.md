@@ -247,10 +247,12 @@ Open, and what was noticed:
   lie within the record check's 2% of S10's and S12's (the top's wire length
   617,625 µm against 619,125 µm in S12).
 
-CI (`.ci/run` on a clean clone of commit `a1f4597` with an empty `HOME`) ended
-`15 passed, 0 failed` after about 97 minutes, with the release run M3 beside
-it on the same machine, and CI passed again on the landings of `6d9cc01` (5,847
-s) and `19b2169` (5,865 s).
+CI runs the sign-off's function checks of both configurations in the
+background beside the flow, because one after the other they took the
+landing of `2cd0a1d` past CI's three hours. `.ci/run` on a clean clone of
+`cb9b1ae` with an empty `HOME` then ended `19 passed, 0 failed` after about
+98 minutes, with the release run M6 beside it on the same machine
+(`runs/README.rst`, Landing checks past three hours).
 
 ## RTL freeze
 
