@@ -119,8 +119,9 @@ timing across the hierarchy, the SLVT share, the memory map on the macro
 models, and the bench at 16 and 8 lanes. `signoff/pending` is empty.
 
 The ECO's release run M5 is one `make signoff` of commit `1b68570` on a clean
-clone with an empty build folder, started at 02:16 and still running when this
-was written (`runs/README.rst`, Fifth release run). So far:
+clone with an empty build folder. It was stopped by the end of its session
+before the ECO's sign-off gave a verdict (`runs/README.rst`, Fifth release
+run). It gave:
 
 - both levels and the ECO rebuilt, the final DEFs byte for byte as in the
   development build (`9_final.def`, `6_final.def` as in release 1.1, and
@@ -136,7 +137,7 @@ was written (`runs/README.rst`, Fifth release run). So far:
   lbt_subband: 30 passed** (not applicable: frozen, antenna, levels, goals),
   with the scanpick run in its bench, gatesim and mutants (the same two
   survivors as S10) and the twelve runs taking 64 s beside the other jobs;
-- the ECO's sign-off (S14) had just started when the session ended, so it
+- the ECO's sign-off (S14) had just started when the run was stopped, so it
   gave no verdict. Sign-off runs of the ECO on the
   development build with `--only` passed frozen (no start cell moved, removed
   or resized, three added), equivalence, structure, crossings, electrical,
@@ -144,8 +145,10 @@ was written (`runs/README.rst`, Fifth release run). So far:
   bench (16 of 16 items). A coverage run of the patched top reached 720 of 720
   lines and 287 of 287 branches.
 
-The ECO is not signed off until S14 passes
-in a release run.
+The ECO is not signed off until its sign-off passes in a release run. The
+next release run, M6, is one `make signoff` of `2cd0a1d` on a clean clone with
+an empty build folder, fast-forwarded to `2d11076` (which adds the ECO's
+record rows and changes CI alone) before the ECO's sign-off starts.
 
 The static drops of the two levels add, so each rail's drop is the sum of the
 top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
