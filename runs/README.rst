@@ -920,3 +920,39 @@ partition's report that it read came from a power-only run and not from a
 whole sign-off, and its row was dropped. Power, timed endpoints and exceptions
 are therefore not recorded yet, and the ECO's record check would fail on them
 in a release run.
+
+Sixth release run
+-----------------
+
+Run M6 is one ``make signoff`` on a clean clone of ``2cd0a1d`` with an empty
+build folder. While the partition's sign-off ran, the clone was fast-forwarded
+to ``2d11076``, which adds the ECO's record rows (power, timed endpoints and
+exceptions, from a non-release run on M5's build after S13) and changes CI's
+script. Neither file is read by the flow, the own checks or the partition's
+sign-off, and the ECO's sign-off started on ``2d11076``.
+
+The flows of both levels and the ECO took 22 minutes and gave the same final
+DEFs as M5 and the development build, byte for byte (``9_final.def``
+``2d3b9ca5``, ``6_final.def`` ``ae6eb646``, ``7_eco.def`` ``96b2d4f4``). The
+own checks all passed, with the figures of M5: equivalence of both final
+netlists (``Verdict: EQUIVALENT``), scan shift (8 and 64 chains), four-state
+reset, floorplan, scan and routing targets (18 and 73 items), the gates at
+``9_final`` and ``7_eco`` (``8 of 8 zero figures, 0 failing``), flat timing of
+the ECO's top in both modes (``0 unread, 0 failing``, +0.3 ps of hold at FF
+with the ports), the SLVT share, the memory map (1,344 words, no mismatch)
+and the bench at 32, 16 and 8 lanes (1,068 cycles).
+
+The partition's sign-off (S15) ended::
+
+    PASS  bench        16 of 16 items passed, 4637 s
+            note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      24 of 24 items passed, 5012 s
+    PASS  faults       6 of 6 items passed, 4506 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lbt_subband: 30 passed; not applicable: frozen, antenna, levels, goals
+
+with the figures of S13 (setup +32.3 ps, hold +3.7 ps at FF, port skew
+10.9 ps, 33.24 mW, 0.263% and 0.254%) and its two mutant survivors. The ECO's
+sign-off (S16) was still running when this record was written, with every
+check that had ended passed (frozen, equivalence, RTL, LVS, bench, coverage,
+slack, gatesim, power, IR, routing, mutants and DRC among them).
