@@ -152,7 +152,7 @@ record rows and changes CI alone) before the ECO's sign-off started
 (`runs/README.rst`, Sixth release run). It rebuilt every layout byte for byte
 as in M5, passed every own check, and gave **SIGNOFF PASS lbt_subband: 30
 passed** with the release bars (S15). The ECO's sign-off (S16) was still
-running when this was written, with 21 checks passed and none failed.
+running when this was written, with 25 checks passed and none failed.
 
 The static drops of the two levels add, so each rail's drop is the sum of the
 top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
