@@ -328,14 +328,15 @@ Some sign-off figures rest on estimates:
 - The DRC deck ran on a sample of windows that the sign-off command draws: 271
   of the top's 1,352, and 36 of the partition's 154.
 
-These checks had nothing to judge in the release run's sign-offs (S8 and S9):
+These checks had nothing to judge in the release run's sign-offs (S15 and S16):
 
 =========== ================ ===========================================================
 check       levels           reason
 =========== ================ ===========================================================
 antenna     both             the kit has no antenna rules
 frozen      lbt_subband      the configuration freezes nothing; the top's ECO
-                             configuration judges its frozen layout
+                             configuration judges its frozen layout, and its
+                             frozen check passed in S16
 levels      lbt_subband      no macro of the partition is a hardened block
 goals       lbt_subband      no goal has a bound
 =========== ================ ===========================================================
@@ -343,14 +344,15 @@ goals       lbt_subband      no goal has a bound
 Sizes
 -----
 
-The large views come from the release run M3, one ``make signoff`` of commit
-``eb663cd`` on a clean clone.
+The large views come from the release run M6, one ``make signoff`` on a clean
+clone: the partition's from ``make LEVEL=lbt_subband handoff`` (the same bytes
+as in M3) and the top's from ``make eco-handoff``, after its ECO.
 
 ============================ ================= ==================
 file                         lbt_subband       lbt_top
 ============================ ================= ==================
-GDS                          46,363,518 bytes  188,804,884 bytes
-DEF                          41,716,148 bytes  151,116,813 bytes
-Verilog netlist              8,539,348 bytes   44,720,462 bytes
-SPEF, each corner            36,850,671 bytes  76,814,504 bytes
+GDS                          46,363,518 bytes  188,816,144 bytes
+DEF                          41,716,148 bytes  151,127,566 bytes
+Verilog netlist              8,539,348 bytes   44,729,585 bytes
+SPEF, each corner            36,850,671 bytes  76,820,831 bytes
 ============================ ================= ==================

@@ -13,76 +13,66 @@ beam scheduler.
 
 ## Releases
 
-Release 1.1 is the signed-off release. Since then the top has one ECO, on the
-released layout: from the announcement of a core reset the result stream shows
-and moves no beat, and the interface says so (Core reset, Result stream). The
-ECO is `make eco`. Its RTL and bench changes are patches in `eco/` that make
+Release 1.2 is commit `2d11076`, and it is **signed off** with the release
+bars: the partition by its own configuration and the top after its ECO by the
+ECO's configuration. It is release 1.1 with one ECO on the top's released
+layout: from the announcement of a core reset the result stream shows and
+moves no beat, and the interface says so (Core reset, Result stream). The ECO
+is `make eco`. Its RTL and bench changes are patches in `eco/` that make
 applies to a copy, and its stage runs on the top's final database of release
-1.1. `make top` rebuilds that database byte for byte: the RTL and bench are as
-released, and the flow's stages since then only write more figures. It has its own sign-off configuration
-(`signoff/lbt_top_eco.toml`), with the released layout as its frozen start.
-The ECO is **not yet signed off**: its release run M5 is described under
-Closed and open.
+1.1, which `make top` rebuilds byte for byte. It has its own sign-off
+configuration (`signoff/lbt_top_eco.toml`), with the released layout as its
+frozen start. The partition is as in release 1.1. The ECO's patches and stage
+run at the current commit, and every layout figure of the top below is the
+ECO's.
 
-Release 1.1 is commit `35983a3`, and it is **signed off at both levels** with
-the release bars. It differs from 1.0 only in the bench, which gained the
-cbcount run (`CB_COUNT` of three partitions across the carry into bit 12).
-One `make signoff` of that commit on a clean clone with an empty build folder
-(run M4 in `runs/README.rst`) rebuilt both layouts byte for byte as in 1.0,
-ran the project's own checks (all passed) and gave:
+One `make signoff` on a clean clone with an empty build folder (run M6 in
+`runs/README.rst`, 25,316 s) rebuilt both levels and the ECO byte for byte as in the
+development build, ran the project's own checks (all passed) and gave:
 
-- the partition, whole sign-off S10: **SIGNOFF PASS lbt_subband: 30 passed**
-  (not applicable: frozen, antenna, levels, goals);
-- the top, whole sign-off S12: **SIGNOFF PASS lbt_top: 32 passed** (not
-  applicable: frozen, antenna).
+- the partition, whole sign-off S15: **SIGNOFF PASS lbt_subband: 30
+  passed** (not applicable: frozen, antenna, levels, goals);
+- the top after its ECO, whole sign-off S16: **SIGNOFF PASS lbt_top_eco: 33
+  passed** (not applicable: antenna).
 
-The top's sign-off inside that `make signoff` call (S11) was stopped before
-its verdict, with 24 checks passed and none failed. S12 is the same sign-off
-run again in full on the same clone and build folder, so the top's verdict
-does not come from the single call.
+M6 started from commit `2cd0a1d`, and its clone was fast-forwarded to
+`2d11076` before S16 started. The two differ only in CI's script and the ECO's
+rows of `runs/signoff.csv`, which neither the flow nor S15 reads.
 
-Release 1.0 is commit `eb663cd`. One `make signoff` of it on a clean clone
-(run M3, 13,681 s) gave SIGNOFF PASS at both levels with the release bars
-(S8, S9), and every layout figure below is from M3, which M4 repeated.
-
-The release note is `doc/release.rst`. Figures that rest on the SRAMs'
-typical-only views, on their stated power or on the partition's abstract are
-estimates, as the sign-off command notes. Commits after `35983a3` add proofs
-and their make targets, renew the record file, add the bench's scanpick run
-(commit `0d0c76c`) with the interface's rule for a pause cleared while a
-dropped buffer waits, and change documents. None changes the RTL, the
-constraints or the flow. The scanpick run has not yet been through a release
-run (see Closed and open).
+Release 1.1 is commit `35983a3` (run M4: S10 and S12) and release 1.0 is
+commit `eb663cd` (run M3: S8 and S9), each signed off at both levels with the
+release bars. The release note is `doc/release.rst`. Figures that rest on the
+SRAMs' typical-only views, on their stated power or on the partition's
+abstract are estimates, as the sign-off command notes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S8 |
-| | | top +33.1 ps setup, +4.6 ps hold (FF), both modes | S9 |
-| | | flat, both levels: +26.8 ps setup, +6.4 ps hold (FF) between registers; +17.1 ps and +0.3 ps (FF, `cot_data[16]`) with the ports | flat timing in M3 |
-| ring clock | 5.0 ns | met at both levels | S8, S9 |
-| scan shift | 100 MHz | met at both levels; 64 chains shift through | S8, S9, scan shift check |
-| port skew at port registers | 5% of the period (37.0 ps), closure target 33 ps | partition 10.9 ps, top 20.8 ps (east column, `u_result_stream.tdata_q[50]`) | S8, S9 |
-| planned size | 28,000 cells per partition (corrected from 45,000), at most 56,000 | 28,029 synthesized, 33,170 placed | S8 |
-| | top about 30,000 cells | 33,156 synthesized, 55,690 placed | S9 |
-| | about 300,000 placed cells in all (not reached with 32 lanes; nothing added) | 201,251 synthesized in all levels (the sign-off's `all_levels_cells`), 254,710 placed (`make vt-check`) | S8, S9 |
-| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | S9 |
+| core clock, SS 0.63 V 100 C | 740.7 ps | partition +32.3 ps setup, +3.7 ps hold (FF) | S15 |
+| | | top after the ECO +32.9 ps setup (`cot_valid`), +4.6 ps hold (FF), both modes | S16 |
+| | | flat, both levels: +26.8 ps setup, +6.4 ps hold (FF) between registers; +17.1 ps and +0.3 ps (FF, `cot_data[16]`) with the ports | flat timing in M6 |
+| ring clock | 5.0 ns | met at both levels | S15, S16 |
+| scan shift | 100 MHz | met at both levels; 64 chains shift through | S15, S16, scan shift check |
+| port skew at port registers | 5% of the period (37.0 ps), closure target 33 ps | partition 10.9 ps, top 20.8 ps (east column, `u_result_stream.tdata_q[50]`) | S15, S16 |
+| planned size | 28,000 cells per partition (corrected from 45,000), at most 56,000 | 28,029 synthesized, 33,170 placed | S15 |
+| | top about 30,000 cells | 33,191 synthesized, 55,693 placed | S16, `make vt-check` |
+| | about 300,000 placed cells in all (not reached with 32 lanes; nothing added) | 201,286 synthesized in all levels (the sign-off's `all_levels_cells`), 254,713 placed (`make vt-check`) | S16, M6 |
+| SRAM macros | 24 to 48, release shapes only | 48, eight per partition | S16 |
 | partition utilization | 63% at start | 62.5% after scan, 63.5% placed | partition floorplan check |
-| outline | 133,252 µm², width over height 1.995 to 2.005 | 516.24 x 258.12 µm, 133,252 µm², 2.000 | S9 goals |
+| outline | 133,252 µm², width over height 1.995 to 2.005 | 516.24 x 258.12 µm, 133,252 µm², 2.000 | S16 |
 | channels between partitions | at most 12 µm | 11.98 µm | top floorplan check |
 | keep-out | no cells, no M1 to M5 wiring | empty, blocked on M1 to M5 | top floorplan and routing checks |
-| SLVT share | at most 25% | partition 10.4%, top's own cells 9.6%, whole die 10.3% | `make vt-check` in M3 |
-| decision latency | at most 1,150 cycles | 1,068 cycles at 32 lanes; 1,068 at 16 and at 8 | bench in S8 and S9; `make lanes-latency` in M3 |
-| static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top 1.83% VDD, 1.72% VSS; sum 2.09% VDD, 1.97% VSS | S8, S9 |
-| power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S8, S9 |
-| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 99.7% (286 of 287) | S8, S9 |
-| | with the scanpick run | top 100%, 100% (287 of 287) | C1 |
-| mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 29 of 30, 18 of 20 | S8, S9 |
-| | release 1.1, with the cbcount run | partition 29 of 30, 19 of 20; top 30 of 30, 18 of 20 | S10, S12 |
-| planted faults | each caught | partition 6 of 6, top 2 of 2 | S8, S9 |
-| port buffers | a buffer at every switching port | every port buffered | S9 |
-| router DRC, DRC deck, LVS | clean | clean at both levels | S8, S9 |
+| SLVT share | at most 25% | partition 10.4%, top's own cells 9.6%, whole die 10.3% | `make vt-check` in M6 |
+| decision latency | at most 1,150 cycles | 1,068 cycles at 32 lanes; 1,068 at 16 and at 8 | bench in S15 and S16; `make lanes-latency` in M6 |
+| static IR drop | 3% per rail, shared 0.5% partition and 2.5% top | partition 0.263% VDD, 0.254% VSS; top 1.83% VDD, 1.72% VSS; sum 2.09% VDD, 1.97% VSS | S15, S16 |
+| power over the workload | not bounded | partition 33.24 mW; whole top with six partitions 209.44 mW | S15, S16 |
+| coverage | lines and branches at least 90% | partition 100%, 100%; top 100%, 100% (720 of 720 lines, 287 of 287 branches) | S15, S16 |
+| mutants caught | all at least 85%, control at least 70% | partition 29 of 30, 19 of 20; top 30 of 30, 18 of 20 | S15, S16 |
+| planted faults | each caught | partition 6 of 6, top after the ECO 3 of 3 | S15, S16 |
+| ECO goals | 3 cells added at most; none moved, removed or resized | 3 cells added, 0 moved, removed or resized | S16 |
+| port buffers | a buffer at every switching port | every port buffered | S16 |
+| router DRC, DRC deck, LVS | clean | clean at both levels | S15, S16 |
 
 ## Deliverables
 
@@ -95,7 +85,7 @@ run (see Closed and open).
 | decision latency in simulation | the bench's `FIGURE decision_latency_cycles`; `make lanes-latency` at 32, 16 and 8 lanes |
 | partition abstract | `handoff/lbt_subband.lef`, `handoff/lbt_subband_{SS,TT,FF}.lib` |
 | constraints by mode and corner, standalone | `handoff/<level>_<mode>_<corner>.sdc`, sources in `constraints/` |
-| top layout and the other views | `make LEVEL=lbt_subband handoff` and `make top-handoff` (GDS, DEF, netlist, SPEF) |
+| top layout and the other views | `make LEVEL=lbt_subband handoff` and, for the top after its ECO, `make eco-handoff` (GDS, DEF, netlist, SPEF) |
 | hand-off and integration notes | `doc/handoff.rst`, `doc/integration.rst` |
 | sign-off configurations and limits | `signoff/` |
 | runs and their records | `runs/README.rst`, `runs/signoff.csv` |
@@ -106,61 +96,28 @@ by the sign-off's rebuilt check at each level.
 
 ## Closed and open
 
-Closed by the sign-off command with the release bars: every check of the
-partition and of the top of release 1.1, in M3 (S8, S9) and again in M4 (S10,
-S12). Not applicable, with the sign-off's reasons: antenna (the kit has no
-antenna rules, so there is nothing to check or repair; the flow keeps its
-antenna report as a count only), frozen (the released top has no ECO
-configuration), and in the partition levels and goals (it holds no hardened
-block and its limits set no goal). Closed by the project's own checks in the
-same runs: equivalence of each final netlist with the RTL, scan shift through
-all 64 chains, four-state reset, the floorplan, scan and routing targets, flat
-timing across the hierarchy, the SLVT share, the memory map on the macro
-models, and the bench at 16 and 8 lanes. `signoff/pending` is empty.
-
-The ECO's release run M5 is one `make signoff` of commit `1b68570` on a clean
-clone with an empty build folder. It was stopped by the end of its session
-before the ECO's sign-off gave a verdict (`runs/README.rst`, Fifth release
-run). It gave:
-
-- both levels and the ECO rebuilt, the final DEFs byte for byte as in the
-  development build (`9_final.def`, `6_final.def` as in release 1.1, and
-  `7_eco.def`);
-- every own check passed: equivalence of the partition's and of the ECO's
-  final netlist (with the patched RTL), scan shift through all 64 chains,
-  four-state reset, the floorplan, scan and routing targets of both levels and
-  of the ECO, the flow's gates at `9_final` and `7_eco` (every figure present
-  and 0), flat timing of the ECO's top with the partitions (+0.3 ps of hold at
-  FF with the ports, +6.4 ps between registers), the SLVT share (10.3% of the
-  die), the memory map and the bench at 16 and 8 lanes;
-- the partition's whole sign-off with the release bars (S13): **SIGNOFF PASS
-  lbt_subband: 30 passed** (not applicable: frozen, antenna, levels, goals),
-  with the scanpick run in its bench, gatesim and mutants (the same two
-  survivors as S10) and the twelve runs taking 64 s beside the other jobs;
-- the ECO's sign-off (S14) had just started when the run was stopped, so it
-  gave no verdict. Sign-off runs of the ECO on the
-  development build with `--only` passed frozen (no start cell moved, removed
-  or resized, three added), equivalence, structure, crossings, electrical,
-  slack (+32.9 ps setup, +4.6 ps hold at FF), size, placement, routing and
-  bench (16 of 16 items). A coverage run of the patched top reached 720 of 720
-  lines and 287 of 287 branches.
-
-The ECO is not signed off until its sign-off passes in a release run. The
-next release run, M6, is one `make signoff` of `2cd0a1d` on a clean clone with
-an empty build folder, fast-forwarded to `2d11076` (which adds the ECO's
-record rows and changes CI alone) before the ECO's sign-off started
-(`runs/README.rst`, Sixth release run). It rebuilt every layout byte for byte
-as in M5, passed every own check, and gave **SIGNOFF PASS lbt_subband: 30
-passed** with the release bars (S15). The ECO's sign-off (S16) was still
-running when this was written, with 25 checks passed and none failed.
+Closed by the sign-off command with the release bars in M6: every check of
+the partition (S15) and of the top after its ECO (S16), the ECO's frozen
+check (ports, pins, pin order, outline, placement and clock tree as released)
+and goals (three cells added, none moved, removed or resized) included. Not
+applicable, with the sign-off's reasons: antenna (the kit has no antenna
+rules, so there is nothing to check or repair; the flow keeps its antenna
+report as a count only), and in the partition frozen, levels and goals (its
+configuration freezes nothing, it holds no hardened block and its limits set
+no goal). Closed by the project's own checks in the same run: equivalence of
+each final netlist with its RTL (the ECO's with the patched copy), scan shift
+through all 64 chains, four-state reset, the floorplan, scan and routing
+targets, the flow's gates at `9_final` and `7_eco` (every figure present and
+0), flat timing across the hierarchy in both modes (0 failing ends), the SLVT
+share, the memory map on the macro models, and the bench at 16 and 8 lanes.
+`signoff/pending` is empty.
 
 The static drops of the two levels add, so each rail's drop is the sum of the
-top's and the partition's: in S8 and S9, 0.263% + 1.83% = 2.09% on VDD and 0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
+top's and the partition's: in S15 and S16, 0.263% + 1.83% = 2.09% on VDD and
+0.254% + 1.72% = 1.97% on VSS, against the specification's 3%.
 
 Open, and what was noticed:
 
-- The ECO is not signed off (see above). The figures of the top in the table
-  below are release 1.1's, from M3 and S12.
 - The proofs by invariant ran on the RTL of release 1.1. The ECO's patch
   touches only the result stream and its port in the top, which those proofs
   do not read, and they were not run again on the patched copy.
@@ -180,8 +137,8 @@ Open, and what was noticed:
   than pass quietly, but the trial that needs them dropped would stop catching
   an early reset of the top if the held scan stood much earlier.
 - The sign-off's mutant check still lists four survivors (29 of 30 and 19
-  of 20 in the partition, 30 of 30 and 18 of 20 at the top): the core side's
-  read and command data taken outside their enables, and in the partition the
+  of 20 in the partition in S15, 30 of 30 and 18 of 20 at the top in S16):
+  the core side's read and command data taken outside their enables, and in the partition the
   edge register `snap` without its reset and a snapshot start during a
   conversion. No legal run can catch them. The equivalence checker and
   miters gave no answer (`make proofs`), and proofs by invariant in one copy
@@ -210,7 +167,8 @@ Open, and what was noticed:
   S12, but 45.5 s in S10, beside the own checks and two model checks, which
   is over the sign-off's guidance of 40 s. The twelve runs of the ECO's bench
   took 57 s in a record run beside M5, where the unchanged bench took 58.3 s
-  in a bench-only run on the same loaded machine.
+  in a bench-only run on the same loaded machine. In M6 they took 56 s in
+  S15 and 62 s in S16, over the guidance, which stays a listed miss.
 - A host with two requests in flight to one ring node can find one of them
   refused on every pass. The interface now gives the rule of one request in
   flight per node for bulk loads.
@@ -218,9 +176,9 @@ Open, and what was noticed:
   buffer when both snapshot buffers are full (`scan_pick`), is reached by the
   scanpick run added since (commit `0d0c76c`): a coverage-only sign-off run
   of the top gave 287 of 287 branches (C1), and a gate-level-only run passed
-  all 24 items on M4's netlists (G1). In M5 the partition's sign-off passed
-  its bench, gate-level and mutant checks with it. Its placement
-  latencies were measured once with a monitor outside the bench, so a change
+  all 24 items on M4's netlists (G1). In M6 both sign-offs passed their
+  bench, gate-level and mutant checks with it, and S16's coverage reached
+  287 of 287 branches. Its placement latencies were measured once with a monitor outside the bench, so a change
   of the design's latencies would make it fail rather than pass.
 - The core reset run's check of refused requests uses a bound of 16 ns from
   the pin, which the interface states, and the core reset in that run lands
