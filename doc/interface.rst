@@ -93,10 +93,10 @@ Ring reset
 ~~~~~~~~~~
 
 While the ring reset is asserted the ring stages forward nothing and packets
-in flight are lost. ``ring_out_valid`` is 0 from the sixth ``ring_clk`` cycle
-after ``ring_rst_n`` falls at the pins (the second after it falls at a
-partition's port). A request held for the
-core is cleared only after the ring reset has been asserted for four ring
+in flight are lost. ``ring_out_valid`` is 0 after edge 6 of the fall of
+``ring_rst_n`` at the pins (edge 2 of its fall at a partition's port), with
+rising ``ring_clk`` edges counted as in the Core reset table. A request held
+for the core is cleared only after the ring reset has been asserted for four ring
 cycles, by which time the core side has seen the reset and ignores the
 handshake. Sensing, scans, the result stream and the COT link carry on with the
 configuration and codebook they have. No register and no codebook word changes
